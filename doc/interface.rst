@@ -1,0 +1,869 @@
+Interface
+=========
+
+Bantayan-U3A (`u3a`) joins the router's transport layer to the hub's
+upstream-facing USB3 link layer. This chapter gives what is seen at the
+ports and in the configuration registers. Byte ``i`` of any multi-byte field
+or word lies in bits ``[8i+7:8i]`` (little-endian), and bit 0 of a byte is
+sent first on every serial CRC.
+
+Ports
+-----
+
+All outputs are registered. Every input of a clocked interface is captured
+in a port register before any logic. A transfer on a valid/ready interface
+happens at a rising clock edge at which both are high.
+
+Clock, reset and test (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_tp``
+     - in
+     - 1
+     -
+     - Transport clock, 1.125 GHz (CLK_TP)
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 100 MHz (SCAN_CLK)
+   * - ``div_sync``
+     - in
+     - 1
+     - CLK_TP
+     - Phase reference of the hub's divide-by-4, high for one CLK_TP cycle
+       in the cycle that precedes a hub CLK_LL rising edge
+   * - ``rst_tp_n``, ``rst_pb_n``, ``rst_ll_n``
+     - in
+     - 1 each
+     - async
+     - Active-low resets of the three domains, asserted asynchronously
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Selects SCAN_CLK at the root, opens every root and macro clock gate
+       and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - SCAN_CLK
+     - Shift enable of the scan chains
+   * - ``scan_in``
+     - in
+     - 16
+     - SCAN_CLK
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - SCAN_CLK
+     - Scan chain outputs (0 in the RTL, stitched by the flow)
+
+Transport receive (west edge, north half, CLK_TP)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``tp_rx_data``
+     - in
+     - 64
+     - Downstream transport word
+   * - ``tp_rx_valid``
+     - in
+     - 1
+     - Word valid. There is no ready: the router sends only against credits.
+   * - ``tp_rx_start``
+     - in
+     - 1
+     - First word of a transport packet
+   * - ``tp_rx_end``
+     - in
+     - 1
+     - Last word of a transport packet
+   * - ``tp_rx_credit_valid``
+     - out
+     - 1
+     - One downstream credit returned to the router
+   * - ``tp_rx_credit_class``
+     - out
+     - 2
+     - Class of that credit: 0 header, 1 data, 2 control
+   * - ``tp_rx_credit_reset``
+     - out
+     - 1
+     - While high the router clears its downstream credit counts and sends
+       nothing
+
+Transport send (west edge, south half, CLK_TP)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``tp_tx_data``
+     - out
+     - 64
+     - Upstream transport word
+   * - ``tp_tx_valid``
+     - out
+     - 1
+     - Word valid
+   * - ``tp_tx_start``
+     - out
+     - 1
+     - First word of a transport packet
+   * - ``tp_tx_end``
+     - out
+     - 1
+     - Last word of a transport packet
+   * - ``tp_tx_abort``
+     - out
+     - 1
+     - With ``tp_tx_end``: the packet was cut and must be discarded
+   * - ``tp_tx_credit_valid``
+     - in
+     - 1
+     - One upstream credit from the router
+   * - ``tp_tx_credit_class``
+     - in
+     - 2
+     - Class of that credit: 0 header, 1 data, 2 control
+   * - ``tp_tx_credit_reset``
+     - out
+     - 1
+     - While high the router clears the upstream credits it has granted; it
+       grants its initial credits again once it falls
+
+Hub downstream (east edge, north half, CLK_LL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``hub_dn_data``
+     - out
+     - 128
+     - Downstream word
+   * - ``hub_dn_valid``
+     - out
+     - 1
+     - Word valid
+   * - ``hub_dn_ready``
+     - in
+     - 1
+     - Hub takes the word
+   * - ``hub_dn_kind``
+     - out
+     - 2
+     - 0 header, 1 payload word, 2 last payload word
+   * - ``hub_dn_bytes``
+     - out
+     - 5
+     - Valid bytes of a last payload word, 1 to 16
+   * - ``hub_dn_lcmd_valid``
+     - out
+     - 1
+     - Link command valid. The hub accepts one in every cycle.
+   * - ``hub_dn_lcmd_type``
+     - out
+     - 4
+     - Link command type (table below)
+   * - ``hub_dn_lcmd_arg``
+     - out
+     - 3
+     - Sequence number of LGOOD, credit index of LCRD, else 0
+
+Hub upstream (east edge, south half, CLK_LL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``hub_up_data``
+     - in
+     - 128
+     - Upstream word
+   * - ``hub_up_valid``
+     - in
+     - 1
+     - Word valid
+   * - ``hub_up_ready``
+     - out
+     - 1
+     - Adapter takes the word
+   * - ``hub_up_kind``
+     - in
+     - 2
+     - 0 header, 1 payload word, 2 last payload word
+   * - ``hub_up_bytes``
+     - in
+     - 5
+     - Valid bytes of a last payload word, 1 to 16
+   * - ``hub_up_lcmd_valid``
+     - in
+     - 1
+     - Link command valid. The adapter accepts one in every cycle.
+   * - ``hub_up_lcmd_type``
+     - in
+     - 4
+     - Link command type
+   * - ``hub_up_lcmd_arg``
+     - in
+     - 3
+     - Sequence number or credit index
+
+Sideband (east edge, middle, CLK_LL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sideband follows the LTSSM to MAC and LTSSM to PHY signal tables of
+*Integrated LTSSM and MAC Layer of USB 3.0 Device for Reliable SuperSpeed
+Data Transactions* (section 2, tables 1 and 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``sb_power_down``
+     - out
+     - 2
+     - Requested PHY power state: 0 P0, 1 P1, 2 P2, 3 P3
+   * - ``sb_lfps_send``
+     - out
+     - 1
+     - Send LFPS while high
+   * - ``sb_rx_detect``
+     - out
+     - 1
+     - Run receiver detection; held until ``sb_phy_status``
+   * - ``sb_rx_termination``
+     - out
+     - 1
+     - Receiver terminations present
+   * - ``sb_link_state``
+     - out
+     - 4
+     - Link state code (table below)
+   * - ``sb_lfps_detect``
+     - in
+     - 1
+     - LFPS is being received
+   * - ``sb_phy_status``
+     - in
+     - 1
+     - One-cycle completion of a PHY operation
+   * - ``sb_rx_status``
+     - in
+     - 3
+     - Receiver status, 3 (011b) meaning a receiver was detected, read with
+       ``sb_phy_status``
+   * - ``sb_vbus``
+     - in
+     - 1
+     - VBUS present
+
+Reset and first cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+While a domain is in reset, every port into it holds its transfer
+qualifiers inactive: ``hub_up_ready`` is 0 while CLK_LL or CLK_PB is in
+reset, no link command or word is sent to the hub while CLK_LL is in reset,
+and both credit reset outputs are high while any domain is in reset. The
+effects of each reset alone are given in the specification.
+
+Transport packets
+-----------------
+
+A transport packet is a 4-byte transport header followed by its payload,
+carried in consecutive 64-bit words from ``start`` to ``end``. Byte 0 of
+the header is byte 0 of the first word, and payload byte 0 is byte 4 of
+the first word. A packet has ``ceil((4 + length) / 8)`` words, and bytes
+after the payload in the last word are 0.
+
+.. list-table:: Transport header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[2:0]``
+     - Kind: 0 USB3 header, 1 DPP segment, 2 link-state change,
+       3 configuration request, 4 configuration reply
+   * - ``[3]``
+     - Reserved, 0
+   * - ``[12:4]``
+     - Length of the payload in bytes
+   * - ``[15:13]``
+     - Reserved, 0
+   * - ``[23:16]``
+     - Path
+   * - ``[31:24]``
+     - Reserved, 0
+
+.. list-table:: Packet kinds
+   :header-rows: 1
+
+   * - Kind
+     - Length
+     - Payload
+     - Credit class
+   * - USB3 header (0)
+     - 16
+     - Bytes 0 to 11 the USB3 header (DW0 to DW2), bytes 12 and 13 its
+       CRC-16, bytes 14 and 15 zero
+     - header; a data packet header (DPH) needs a data credit as well
+   * - DPP segment (1)
+     - 1 to 256
+     - The next bytes of the DPP stream, which is the data payload
+       followed by its CRC-32
+     - none
+   * - Link-state change (2)
+     - 8
+     - Byte 0 bits ``[3:0]`` a link state code, other bytes 0
+     - control
+   * - Configuration request (3)
+     - 8
+     - Bytes 0 to 3 the request word, bytes 4 to 7 the write data
+     - control
+   * - Configuration reply (4)
+     - 8
+     - Bytes 0 to 3 the reply word, bytes 4 to 7 the read data
+     - control
+
+A USB3 header is a DPH when its type, DW0 bits ``[4:0]``, is 8. Its data
+length is DW1 bits ``[31:16]`` (header bits ``[63:48]``), 0 to 1,024. A DPH
+is followed directly by the segments of its DPP stream, with no other
+transport packet in between. The stream of ``L`` data bytes has ``L + 4``
+bytes. It is cut into segments of at most 256 bytes at 4-byte boundaries
+of the stream, so only the last segment can have a length that is not a
+multiple of 4. A 1,024-byte DPP therefore takes a header packet of three
+words and segments of 256, 256, 256, 256 and 4 bytes.
+
+The path is carried through unchanged in the header of each downstream
+USB3 header, and upstream packets carry the PATH register.
+
+A downstream packet is malformed when its kind is 5 to 7, its length
+does not fit its kind, it is a segment with no DPH before it, it is not a
+segment while a DPP stream is incomplete, a segment runs past the stream,
+``start`` and ``end`` disagree with the length, or a DPH gives a data
+length over 1,024. A malformed packet, and the whole DPP it belongs to,
+is dropped and counted, and its credits are returned.
+
+Credits
+-------
+
+Credits are kept by class in each direction. A header credit stands for
+one header buffer entry, a data credit for one data slot that holds a
+whole DPP of any length up to 1,024 bytes, and a control credit for one
+entry of the control queue, which holds configuration requests and
+link-state changes.
+
+.. list-table:: Downstream credit capacity
+   :header-rows: 1
+
+   * - Class
+     - Entries
+   * - Header
+     - 32
+   * - Data
+     - 4
+   * - Control
+     - 4
+
+The adapter returns one credit per CLK_TP cycle, header before data before
+control, whenever the entries of that class that are free, less the credits
+that the router holds and the packets on their way in, are more than zero.
+A packet consumes its credits when its first word arrives. A dropped
+packet frees its credits at once. After any reset the credit reset output
+stays high until the domain is out of reset, the router clears its counts,
+and the adapter then returns credits only for entries that are free at
+that time. Entries still occupied are returned as they are released.
+
+Upstream, the adapter starts a header packet only with a header credit,
+a DPH only with a header and a data credit, and a configuration reply or
+link-state change only with a control credit. Segments need none. The
+credit check and the send grant take one CLK_TP cycle.
+
+Hub words
+---------
+
+A header word carries a USB3 header packet: bits ``[95:0]`` the header
+(DW0 to DW2), ``[111:96]`` its CRC-16, and ``[127:112]`` the link control
+word. The link control word holds the header sequence number in bits
+``[2:0]``, zeros in ``[10:3]`` and in ``[15:11]`` a CRC-5 over bits
+``[10:0]``.
+
+A DPH is followed by its DPP stream in payload words: the data bytes and
+then the 4-byte CRC-32, packed from byte 0 of the first payload word. The
+last payload word has kind 2 and gives its valid byte count, 1 to 16. A
+1,024-byte DPP therefore takes 66 words: the header, 64 data words and a
+last word with the 4 CRC bytes.
+
+CRC definitions
+~~~~~~~~~~~~~~~
+
+Each CRC is computed serially over its input bits, bit 0 of byte 0 first,
+in a register that starts at all ones. For each bit ``b``, ``f = crc[msb]
+^ b``, the register shifts left by one, and if ``f`` is 1 it is XORed with
+the polynomial. The value sent is the register inverted, low byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CRC
+     - Width
+     - Polynomial
+     - Input
+   * - CRC-16
+     - 16
+     - ``0x100B``
+     - The 12 header bytes
+   * - CRC-32
+     - 32
+     - ``0x04C11DB7``
+     - The data bytes of a DPP
+   * - CRC-5
+     - 5
+     - ``0x05``
+     - Bits ``[10:0]`` of the link control word
+
+Link commands
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Command
+     - Adapter sends
+     - Hub sends
+   * - 0
+     - LGOOD
+     - header ``arg`` received good
+     - header ``arg`` received good
+   * - 1
+     - LBAD
+     - header received corrupt
+     - header received corrupt
+   * - 2
+     - LRTY
+     - replay follows
+     - replay follows
+   * - 3
+     - LCRD
+     - one header credit, index ``arg``
+     - one header credit, index ``arg``
+   * - 4
+     - LGO_U1
+     - never
+     - request for U1
+   * - 5
+     - LGO_U2
+     - never
+     - request for U2
+   * - 6
+     - LGO_U3
+     - request for U3
+     - never
+   * - 7
+     - LAU
+     - U1 or U2 accepted
+     - U3 accepted
+   * - 8
+     - LXU
+     - U1 or U2 rejected
+     - U3 rejected
+   * - 9
+     - LPMA
+     - after the hub's LAU
+     - after the adapter's LAU
+
+Other types are ignored and counted as link errors.
+
+Header retry
+~~~~~~~~~~~~
+
+Sequence numbers run from 0 to 7. Each side holds at most four header
+credits of the other, so at most four headers are unacknowledged in each
+direction. The sender assigns the next sequence number to each new header
+and keeps it until the matching LGOOD, which must come in order.
+
+The adapter judges each upstream header when its word is taken:
+
+1. While an LBAD that it sent waits for its LRTY, headers and their
+   payload words are dropped without a reply. An LRTY taken in the same
+   cycle as a header word, or earlier, applies before that header.
+2. A header with a bad CRC-16 or CRC-5 gets LBAD, and the adapter waits
+   for LRTY.
+3. A header whose sequence number is not the one expected, or that comes
+   while the hub holds no credit, is dropped and is a link error, which
+   takes the link to Recovery.
+4. Otherwise the header gets LGOOD with its sequence number and is
+   stored. A DPH's payload words follow it into a data slot.
+
+LGOOD or LBAD leaves the adapter at most 5 CLK_LL cycles after the
+header word was taken. On the hub link command channel the adapter sends
+LGOOD and LBAD first, then LRTY, then power-management commands, and
+LCRD last.
+
+On LBAD from the hub, the adapter sends LRTY and then sends again, in
+order and with their sequence numbers, every header not yet acknowledged.
+A replayed DPH is followed by its whole payload again, so its data slot is
+released only by the LGOOD of its header. The first replayed header is
+sent no earlier than the cycle in which LRTY leaves the adapter, and the
+hub takes an LRTY in the same cycle as a header as coming before it. An
+LGOOD out of order, or an LBAD with nothing unacknowledged, is a link
+error.
+
+The adapter returns a header credit (LCRD, indices 0 to 3 in turn) while
+the hub holds fewer than four and fewer than the free entries of both the
+upstream header buffer and the hub-path configuration queue. The hub
+returns the adapter's credits the same way.
+
+On each entry into U0, from Polling or Recovery, each side resets the
+credits it holds of the other to none and advertises: the adapter sends
+LGOOD with the sequence number of the last header it accepted (7 after
+Polling), then LCRDs for its free entries. The first LGOOD from the hub
+after that entry acknowledges every unacknowledged header up to and
+including its sequence number, and the adapter then sends the rest again,
+each taking a credit as a new header does. Leaving U0 for Rx.Detect resets
+the sequence numbers of both sides to 0, and headers not yet acknowledged
+are sent again as new headers.
+
+Power management
+~~~~~~~~~~~~~~~~
+
+The hub requests U1 or U2 with LGO_U1 or LGO_U2. The adapter answers LAU
+when the CONTROL register accepts that state, no downstream header or
+configuration reply is waiting to be sent, and every sent header has been
+acknowledged. Otherwise it answers LXU. After LAU it waits for LPMA and
+then enters the state. With no LPMA within PM_TIMEOUT cycles the link
+goes to Recovery. In U1 the link moves to U2 after U2_TIMEOUT cycles.
+
+Either side leaves U1 or U2 by LFPS. The adapter does so when a downstream
+header or configuration reply is waiting: it drives ``sb_lfps_send`` for
+U1_EXIT_TIME or U2_EXIT_TIME cycles and then enters Recovery. An
+``sb_lfps_detect`` in U1 or U2 takes the link to Recovery directly.
+Recovery lasts RECOVERY_TIME cycles and ends in U0.
+
+U3 is entered only at the far side's request: a downstream link-state
+change to U3 makes the adapter send LGO_U3, and after the hub's LAU the
+adapter sends LPMA and enters U3. An LXU leaves the link in U0. A change to
+U0 while in U3, or an ``sb_lfps_detect``, leaves U3 through Recovery.
+
+Link states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - ``sb_power_down``
+     - Tunneled upstream
+   * - 0
+     - Rx.Detect
+     - P2
+     - yes
+   * - 1
+     - Polling
+     - P0
+     - yes
+   * - 2
+     - U0
+     - P0
+     - yes
+   * - 3
+     - U1
+     - P1
+     - no
+   * - 4
+     - U2
+     - P2
+     - no
+   * - 5
+     - U3
+     - P3
+     - yes
+   * - 6
+     - Recovery
+     - P0
+     - only when entered from U0 or U3
+   * - 7
+     - SS.Disabled
+     - P3
+     - yes
+
+Each tunneled change is sent upstream as a link-state change packet with
+the new state's code. Downstream link-state change packets are requests:
+code 0 (a warm reset, which takes the link to Rx.Detect), 2 (leave U3) and
+5 (enter U3). Other codes are counted and ignored.
+
+The link is in SS.Disabled while ``sb_vbus`` is low or CONTROL bit 0 is 0.
+Otherwise it starts in Rx.Detect, where ``sb_rx_detect`` is held until
+``sb_phy_status``. With ``sb_rx_status`` 3 the link enters Polling, else
+it tries again after RX_DETECT_TIME cycles. Polling drives
+``sb_lfps_send`` until ``sb_lfps_detect`` is seen, then waits
+POLLING_TIME cycles and enters U0. ``sb_rx_termination`` is 1 in every
+state but SS.Disabled.
+
+Configuration
+-------------
+
+Requests
+~~~~~~~~
+
+Both request paths carry the same request word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Request word
+     - Reply word
+   * - ``[5:0]``
+     - Register address
+     - Register address
+   * - ``[6]``
+     - Reserved
+     - Reserved
+   * - ``[7]``
+     - 1 for a write
+     - 1 for a write
+   * - ``[15:8]``
+     - Tag
+     - Tag of the request
+   * - ``[16]``
+     - Reserved
+     - 1 if the address is 48 or more
+   * - ``[31:17]``
+     - Reserved
+     - Reserved
+
+The transport path uses configuration request and reply packets. The hub
+path uses a Vendor Device Test LMP, a USB3 header of type 0 with subtype 3
+in DW0 bits ``[8:5]``, whose DW1 is the request word and DW2 the write
+data. The reply goes to the hub as the same LMP type with DW1 the reply
+word and DW2 the read data. Every other LMP is carried through like any
+header.
+
+A write is applied and the register is then read back into the reply, so a
+reply gives the value after the write. A request to an address of 48 or
+more changes nothing and gets a reply with bit 16 set and read data 0.
+
+Requests of the two paths that meet in one cycle are served transport
+path first, and a hub-path request then sees the transport request's
+write. A hardware update and a write to the same register in one cycle
+give: a hardware event sets its STATUS bit even when the same write clears
+it; a counter cleared by CONTROL bit 8 reads 0 afterwards, and an event in
+that cycle is not counted; writes to read-only registers are ignored.
+
+Registers
+~~~~~~~~~
+
+Addresses are register numbers. RW registers have the reset value given;
+read-only registers show live values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - ID
+     - RO
+     - ``0x55334131``
+     - Block identifier
+   * - 1
+     - CONTROL
+     - RW
+     - ``0x17``
+     - ``[0]`` link enable, ``[1]`` accept U1, ``[2]`` accept U2,
+       ``[3]`` force Recovery (reads 0), ``[4]`` idle clock gating enable,
+       ``[8]`` clear counters (reads 0)
+   * - 2
+     - STATUS
+     - W1C
+     - 0
+     - ``[0]`` ``div_sync`` realigned the divider, ``[1]`` downstream
+       header CRC-16 error, ``[2]`` downstream payload CRC-32 error,
+       ``[3]`` malformed downstream packet, ``[4]`` LBAD sent,
+       ``[5]`` upstream payload CRC-32 error, ``[6]`` link error,
+       ``[7]`` LBAD received
+   * - 3
+     - LINK_STATE
+     - RO
+     -
+     - ``[3:0]`` link state code, ``[7:4]`` last downstream link-state
+       request
+   * - 4
+     - PATH
+     - RW
+     - 0
+     - ``[7:0]`` path of upstream transport packets
+   * - 5
+     - RX_DETECT_TIME
+     - RW
+     - 16
+     - ``[15:0]`` CLK_LL cycles between receiver detections
+   * - 6
+     - POLLING_TIME
+     - RW
+     - 64
+     - ``[15:0]`` CLK_LL cycles of Polling after LFPS is seen
+   * - 7
+     - RECOVERY_TIME
+     - RW
+     - 32
+     - ``[15:0]`` CLK_LL cycles of Recovery
+   * - 8
+     - U1_EXIT_TIME
+     - RW
+     - 8
+     - ``[15:0]`` CLK_LL cycles of LFPS to leave U1
+   * - 9
+     - U2_EXIT_TIME
+     - RW
+     - 16
+     - ``[15:0]`` CLK_LL cycles of LFPS to leave U2 or U3
+   * - 10
+     - U2_TIMEOUT
+     - RW
+     - 256
+     - ``[15:0]`` CLK_LL cycles in U1 before U2
+   * - 11
+     - PM_TIMEOUT
+     - RW
+     - 64
+     - ``[15:0]`` CLK_LL cycles to wait for LAU, LXU or LPMA
+   * - 12
+     - DN_CREDITS
+     - RO
+     -
+     - Credits the router holds: ``[5:0]`` header, ``[10:8]`` data,
+       ``[14:12]`` control
+   * - 13
+     - UP_CREDITS
+     - RO
+     -
+     - Credits held from the router: ``[5:0]`` header, ``[13:8]`` data,
+       ``[21:16]`` control
+   * - 14
+     - HUB_LINK
+     - RO
+     -
+     - ``[2:0]`` next sequence number to send, ``[6:4]`` oldest
+       unacknowledged, ``[10:8]`` credits held from the hub, ``[14:12]``
+       expected sequence number, ``[18:16]`` credits the hub holds,
+       ``[19]`` waiting for LRTY
+   * - 15
+     - BUFFERS
+     - RO
+     -
+     - Occupancy: ``[5:0]`` downstream headers, ``[10:8]`` downstream
+       slots, ``[21:16]`` upstream headers, ``[26:24]`` upstream slots
+   * - 16 to 47
+     - counters
+     - RO
+     - 0
+     - 32-bit event counters that wrap, listed below
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - Counts
+   * - 16
+     - Downstream headers stored
+   * - 17
+     - Downstream DPPs stored
+   * - 18
+     - Downstream header CRC-16 errors
+   * - 19
+     - Downstream payload CRC-32 errors
+   * - 20
+     - Malformed downstream packets
+   * - 21
+     - Transport-path configuration requests
+   * - 22
+     - Downstream link-state changes
+   * - 23
+     - Hub-path configuration requests
+   * - 24
+     - Headers sent to the hub for the first time
+   * - 25
+     - Headers sent to the hub again
+   * - 26
+     - Payloads sent to the hub
+   * - 27
+     - LGOOD received
+   * - 28
+     - LBAD received
+   * - 29
+     - LCRD received
+   * - 30
+     - LRTY sent
+   * - 31
+     - Link errors
+   * - 32
+     - Headers accepted from the hub
+   * - 33
+     - Payloads received from the hub
+   * - 34
+     - LGOOD sent
+   * - 35
+     - LBAD sent
+   * - 36
+     - LCRD sent
+   * - 37
+     - LRTY received
+   * - 38
+     - Headers dropped while waiting for LRTY
+   * - 39
+     - Upstream payload CRC-32 errors
+   * - 40
+     - Upstream header packets sent
+   * - 41
+     - Upstream DPPs sent
+   * - 42
+     - Entries into Recovery
+   * - 43
+     - Entries into U1
+   * - 44
+     - Entries into U2
+   * - 45
+     - Entries into U3
+   * - 46
+     - ``div_sync`` realignments
+   * - 47
+     - Entries into idle
