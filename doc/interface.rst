@@ -533,10 +533,12 @@ header word was taken. On the hub link command channel the adapter sends
 LGOOD and LBAD first, then LRTY, then power-management commands, and
 LCRD last.
 
-On LBAD from the hub, the adapter sends LRTY and then sends again, in
-order and with their sequence numbers, every header not yet acknowledged.
+On LBAD from the hub, the adapter completes any payload it is sending,
+sends LRTY and then sends again, in order and with their sequence
+numbers, every header not yet acknowledged.
 A replayed DPH is followed by its whole payload again, so its data slot is
-released only by the LGOOD of its header. The first replayed header is
+released only when the LGOOD of its header has come and its payload has
+been sent in full, whichever is later. The first replayed header is
 sent no earlier than the cycle in which LRTY leaves the adapter, and the
 hub takes an LRTY in the same cycle as a header as coming before it. An
 LGOOD out of order, or an LBAD with nothing unacknowledged, is a link
