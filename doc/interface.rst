@@ -369,6 +369,32 @@ words and segments of 256, 256, 256, 256 and 4 bytes.
 The path is carried through unchanged in the header of each downstream
 USB3 header, and upstream packets carry the PATH register.
 
+Upstream packets leave in the order of the upstream header buffer. A
+configuration reply or link-state change is sent only between packets and
+never between a DPH and the last segment of its DPP. One that is waiting
+at such a boundary goes ahead of the next header.
+
+Upstream, the CRC-16 of each header and the CRC-32 of each DPP are
+regenerated. The stream of a DPP always has the data length plus 4 bytes,
+with 0 in place of every data byte that the slot does not hold. The CRC-32
+is sent inverted when the received CRC-32 differs from the regenerated
+one, when hub receive marked the slot bad, or when the stream that the hub
+sent was not the data length plus 4 bytes long. A DPH with a data length
+over 1,024 is sent as it came, followed
+by a stream of 1,028 bytes, the 1,024 bytes of the slot and an inverted
+CRC-32. Every inverted CRC-32 counts as an upstream payload CRC-32 error.
+
+An upstream packet cut by a reset ends with an abort word, in which
+``tp_tx_valid``, ``tp_tx_end`` and ``tp_tx_abort`` are high,
+``tp_tx_start`` is low and the data is 0. The router discards the packet.
+For a CLK_TP reset the abort word is the last word before the reset clears
+the port, one cycle before ``tp_tx_credit_reset`` rises. For a CLK_PB or
+CLK_LL reset it comes in the cycle in which ``tp_tx_credit_reset`` rises.
+A packet granted in the cycle before a reset is lost. After a CLK_TP reset
+the adapter sends neither the rest of a cut packet nor the remaining
+segments of a cut DPP, and it resumes with the next header, configuration
+reply or link-state change packet.
+
 A downstream packet is malformed when its kind is 5 to 7, its length
 does not fit its kind, it is a segment with no DPH before it, it is not a
 segment while a DPP stream is incomplete, a segment runs past the stream,
@@ -409,7 +435,11 @@ that time. Entries still occupied are returned as they are released.
 Upstream, the adapter starts a header packet only with a header credit,
 a DPH only with a header and a data credit, and a configuration reply or
 link-state change only with a control credit. Segments need none. The
-credit check and the send grant take one CLK_TP cycle.
+credit check and the send grant take one CLK_TP cycle. A start consumes
+its credits when transport send takes it. The adapter counts at most 63
+credits of each class and ignores a credit beyond that. While
+``tp_tx_credit_reset`` is high it holds no upstream credits and ignores
+those that arrive.
 
 Hub words
 ---------
@@ -453,6 +483,22 @@ the polynomial. The value sent is the register inverted, low byte first.
      - 5
      - ``0x05``
      - Bits ``[10:0]`` of the link control word
+
+.. list-table:: Check values
+   :header-rows: 1
+
+   * - CRC
+     - Input bytes
+     - Value sent
+   * - CRC-16
+     - ``0x00`` to ``0x0B``
+     - ``0x0713``
+   * - CRC-32
+     - none
+     - ``0x00000000``
+   * - CRC-32
+     - ``0x00`` to ``0x0F``
+     - ``0x11477373``
 
 Link commands
 ~~~~~~~~~~~~~

@@ -78,7 +78,10 @@ a counter:
 - Buffer and queue pointers wrap at twice their depth, and each side reads
   the other's pointer directly.
 - Events of CLK_PB and CLK_TP logic are 2-bit counters that wrap, and the
-  configuration unit adds the difference seen at each CLK_LL edge.
+  configuration unit adds the difference seen at each CLK_LL edge. A
+  counter is cleared only by the reset of its own domain, because a flush
+  is not an event, and the configuration unit adds no difference while
+  that domain is in reset.
 - Words from CLK_TP to CLK_PB are held in a register that changes only at
   the end of a cycle with ``pb_en_next`` high. Words from CLK_PB to CLK_TP
   are taken at the end of a cycle with ``pb_en`` high.
@@ -125,13 +128,18 @@ Upstream header entry (184 bits, written by hub receive):
      - Sequence number as received
    * - ``[115]``
      - DPH: a payload follows in the next data slot
-   * - ``[183:116]``
+   * - ``[147:116]``
+     - Stream bytes 1,024 to 1,027 of a DPH's DPP as received, else 0
+   * - ``[183:148]``
      - 0
 
 A data slot holds 64 rows of 16 bytes. Downstream rows hold the data
 bytes, row ``r`` bytes ``16r`` to ``16r+15``. Upstream rows hold the DPP
 stream as the hub sent it, data and CRC-32. Slots are used and released in
-order, so the slot of the ``k``-th DPH in a buffer is ``k mod 4``.
+order, so the slot of the ``k``-th DPH in a buffer is ``k mod 4``. An
+upstream slot holds the first 1,024 bytes of the stream, and the rest of a
+1,028-byte stream travels in the header entry of its DPH, which hub
+receive writes when it commits the slot.
 
 Control queue entry (65 bits): ``[63:0]`` the 8 payload bytes of a
 configuration request, configuration reply or link-state change, ``[64]``
@@ -141,7 +149,10 @@ The word from transport receive to the decapsulator has two 64-bit lanes,
 lane 0 first. Each lane has its own valid, start and end, and a 128-bit
 word may carry the end of one packet in lane 0 and the start of the next in
 lane 1. The word from the encapsulator to transport send always starts a
-packet in lane 0.
+packet in lane 0. Its ``tx_lane1`` is high when lane 1 carries bytes of
+the packet, ``tx_end`` marks the word with the last byte, and ``tx_class``
+is 3 on every word but the first of a header, configuration reply or
+link-state change packet.
 
 Modules
 -------
@@ -626,6 +637,42 @@ Parameter ``BUFFER_LANES`` (8 to 16, a multiple of 4) sets the bytes per
 CLK_PB cycle of the payload path: slot reads, CRC-32 and realignment.
 Header packets are built at 128 bits.
 
+Headers are read ahead into a queue of two entries. A DPH takes the next
+slot in order as soon as hub receive has committed it, that is when
+``db_committed_ptr`` differs from the slot number. The encapsulator counts
+slots itself and does not use ``db_rel_ptr``, so that it can read the next
+slot while the current one is still being sent. At most two DPPs are in
+progress, one being framed and one being read.
+
+Slot rows are read into a queue of four rows, in halves at 8 lanes and
+whole otherwise, and every byte past the shorter of the stream and the
+descriptor length is set to 0 there. Stream bytes 1,024 to 1,027 are taken
+from the header entry in place of a 65th row. The CRC-32 takes
+``BUFFER_LANES`` bytes in each cycle. Its chunks are aligned to the end of
+the data by a lead of ``-L mod BUFFER_LANES`` zero bytes and a preset that
+returns the register to all ones after the lead, so the last chunk is
+never partial. The framer takes a row once the CRC-32 has read it. Each
+segment word holds the last 4 bytes of the previous row and the first 12
+of the current one, and a full segment ends with a word that holds only
+those 4 bytes. The received CRC-32 is compared, and replaced, in the word
+that carries the first CRC-32 byte.
+
+At 8 lanes the CRC-32 takes 129 cycles for the 1,028 bytes of a
+1,024-byte DPP and the framing adds one, so a DPP leaves every 130 CLK_PB
+cycles against the 132 in which the hub delivers it. At 12 and 16 lanes
+the four rows in flight set the rate, and a 1,024-byte DPP takes 110 and
+83 cycles. A header packet takes two cycles.
+
+At a packet boundary outside a DPP a waiting control queue entry goes
+first, then the next header. ``uq_rd_en`` is high in the cycle in which
+the entry is loaded into the word to transport send, and ``hb_rd_next``
+depends on registers only. ``db_release`` is a pulse in the cycle after
+the last word of the DPP is taken. ``ev_header`` counts header packets
+taken, ``ev_payload`` DPPs released and ``ev_payload_crc`` inverted
+CRC-32s. ``busy`` is high while a header, slot or word is held.
+``pb_reset`` and ``buffer_flush`` clear everything but the event counters,
+which only ``pb_reset`` clears.
+
 u3a_tp_tx (TP)
 ~~~~~~~~~~~~~~
 
@@ -653,11 +700,28 @@ u3a_tp_tx (TP)
      - out
      - 
 
-A word is taken at the end of a cycle with ``pb_en`` high when
-``tx_valid`` and ``tx_ready`` are high. ``tx_ready`` is low at a start
-without the credits of its class. An open packet is ended with an abort
-word when ``buffer_flush`` rises or in the cycle that ``tp_reset_warn``
-is high.
+The port registers and the credit counters run on ``clk_tp_free``, and
+the split stage, which holds lane 1 of a taken word, on ``clk_tp_gated``.
+``tx_ready`` is set at the end of each cycle with ``pb_en_next`` high from
+the encapsulator's current word. It is high for a word that is not a
+start, for a start of class 3 and for a start whose class has its credits
+(header, header and data, or control), and low while ``credit_restart`` or
+``tp_reset_warn`` is high. A word is taken at the end of a cycle with
+``pb_en`` high when ``tx_valid`` and ``tx_ready`` are high. Its lane 0 is
+on the port in the next cycle and lane 1, when used, in the one after. A
+taken start removes the credits of its class. A credit from the router
+adds one in the cycle after its port register, and each count stops at 63.
+
+An open packet is ended with an abort word in place of its next word when
+``buffer_flush`` is high, or in the cycle that ``tp_reset_warn`` is high,
+so that the abort word is on the port in the first cycle of ``tp_reset``.
+A word handed over in a cycle with ``credit_restart`` or ``tp_reset_warn``
+high is lost. After ``tp_reset`` every word is taken and dropped until a
+start of class 0, 1 or 2, so the tail of a cut packet and the segments of
+a cut DPP never reach the router. While ``credit_restart`` is high the
+counts are 0 and the port sends nothing but the abort word.
+``tp_tx_credit_reset`` is ``credit_restart`` registered. ``busy`` is high
+while lane 1 is held or a packet is open on the port.
 
 Wrappers
 ~~~~~~~~
