@@ -563,9 +563,11 @@ and keeps it until the matching LGOOD, which must come in order.
 
 The adapter judges each upstream header when its word is taken:
 
-1. While an LBAD that it sent waits for its LRTY, headers and their
-   payload words are dropped without a reply. An LRTY taken in the same
-   cycle as a header word, or earlier, applies before that header.
+1. While an LBAD that it sent waits for its LRTY, headers are dropped
+   without a reply. An LRTY applies to header words taken in its own cycle
+   or later. Payload words take the decision made for their header, even
+   when an LRTY is taken between them, and after a header with a bad CRC
+   the payload words are dropped until the next header.
 2. A header with a bad CRC-16 or CRC-5 gets LBAD, and the adapter waits
    for LRTY.
 3. A header whose sequence number is not the one expected, or that comes
@@ -596,7 +598,8 @@ upstream header buffer and the hub-path configuration queue. The hub
 returns the adapter's credits the same way.
 
 On each entry into U0, from Polling or Recovery, each side resets the
-credits it holds of the other to none and advertises: the adapter sends
+credits it holds of the other to none, restarts its LCRD indices at 0,
+clears a wait for LRTY and an LRTY not yet sent, and advertises: the adapter sends
 LGOOD with the sequence number of the last header it accepted (7 after
 Polling), then LCRDs for its free entries. The first LGOOD from the hub
 after that entry acknowledges every unacknowledged header up to and

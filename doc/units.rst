@@ -528,8 +528,12 @@ u3a_hub_rx (LL)
 
 The LGOOD path has four stages: input register, CRC and sequence check,
 buffer write with link command select, output register.
-``hub_up_ready`` is 0 in reset, outside U0, and between packets while no
-data slot is free. A DPP cut by a change out of U0 is committed with its
+``hub_up_ready`` is a register fed from registers only. It is 0 in reset,
+outside U0, and in a cycle that can start a packet while no data slot is
+free. A DPH holds a slot from the cycle after it is taken unless it has
+been dropped, and a cycle can start a packet unless the open DPP's length
+shows that at least two more payload words follow the word in the input
+register. A DPP cut by a change out of U0 is committed with its
 bad mark.
 
 u3a_link_state (LL)

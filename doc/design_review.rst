@@ -1,0 +1,223 @@
+Design review
+=============
+
+Each row is a fault in the architecture of Bantayan-U3A, shown by a
+concrete failing case, with its severity, the fix that the specification
+now carries and the test or run that covers it. Rows 1 to 12 were found
+in the plan before design work began, rows A to E in later changes to the
+architecture, and rows M1 to M5 by the header retry models.
+
+Testbench runs are named by their ``+test`` argument. A cover marked "not
+run yet" exists only as a requirement of the specification at this point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Macro clock pins placed 40 ps late raise the hold requirement at
+       every macro input. At FF a fast launch of about 40 ps against 55 ps
+       of derated hold, 8 ps of uncertainty and the offset misses by about
+       63 ps, about five hold buffers on each of 1,100 to 2,000 macro
+       inputs.
+     - high
+     - Macro clock pins are placed about 40 ps early against the registers
+       that drive them, inside the 80 ps skew budget.
+     - Clock tree run (FF hold and hold-buffer count at macro pins), skew
+       script; not run yet
+   * - 2
+     - Columns of one 128x64 over one 32x46 macro (50.4 um) fill 101 of
+       102 um of core height. No row crosses the macro band, and only M6
+       runs east to west over macros, with about 500 to 940 nets per cut
+       against about 515 usable tracks. A synthesis 5% under the estimate
+       no longer fits.
+     - high
+     - Macros stand in two rows against the north and south edges, with
+       the 32x46 macros stacked two per column, a macro-free middle third,
+       10 um of rows west of each column, write masks tied in the wrappers
+       and an M6 track count in the floorplan derivation.
+     - Placement run (global-route overflow and congestion), floorplan
+       check script; not run yet
+   * - 3
+     - A CLK_LL region sized as a third of the core holds about 950 um2 of
+       cells at the block density, and its units need about 1,600 um2.
+     - medium
+     - Each region is sized from the synthesized area of its units after
+       the first synthesis.
+     - Placement run; not run yet
+   * - 4
+     - An 8-lane downstream path drains 16.5 words while a 33-word segment
+       arrives in 33 CLK_TP cycles, so about 17 words of every granted
+       packet have no place. Credits limit the packets in flight, not
+       their rate.
+     - high
+     - The downstream path is 128 bits wide at every ``BUFFER_LANES``
+       setting.
+     - ``bursts``; not run yet
+   * - 5
+     - At 8 lanes with transport framing on the narrow path, a 1,024-byte
+       DPP takes 134 to 136 CLK_PB cycles against 132, and the hub side
+       falls to 34.9 to 35.5 Gbps.
+     - high
+     - ``BUFFER_LANES`` narrows only the upstream payload path. Framing and
+       headers are built at 128 bits, so the 1,028 bytes of a DPP and its
+       CRC take 128.5 cycles.
+     - ``workload`` (``hub_up_gbps``, ``hub_dn_gbps``); not run yet
+   * - 6
+     - Credits counted as 260-byte packets overrun the slots: five 512-byte
+       DPPs use 15 of 16 credits but need five of four slots. Untyped
+       credits also let configuration and link-state packets overfill
+       their queue.
+     - high
+     - Credits are kept by class. A header credit is one header entry, a
+       data credit one slot for a whole DPP and a control credit one
+       control queue entry, and each queue is sized for the credit round
+       trip.
+     - ``short_dpps``, ``config``; not run yet
+   * - 7
+     - After a transport reset alone the router keeps credits that the
+       adapter no longer counts, so upstream stops and downstream is
+       over-credited, and a cut upstream packet is never ended.
+     - high
+     - Credit reset outputs in both directions, initial credits issued
+       again after release, and an abort mark on a cut upstream packet.
+     - ``reset_tp``; not run yet
+   * - 8
+     - A reset on one side of a split buffer clears only that side. After
+       a CLK_LL reset the encapsulator sends 26 stale headers, and after a
+       CLK_PB reset the headers awaiting LGOOD are lost while the link
+       stays in U0.
+     - high
+     - A reset on either side flushes both sides of every split buffer. A
+       CLK_PB or CLK_LL reset alone restarts credit exchange and takes the
+       link to Rx.Detect.
+     - ``reset_pb``, ``reset_ll``; not run yet
+   * - 9
+     - Stage 2 of the LGOOD path bypasses only the sequence number. A good
+       header right behind a bad one is judged against a stale LBAD flag,
+       taken as a sequence error, and a replay becomes a Recovery.
+     - high
+     - Stage 2 judges each header against the whole receive state as
+       stage 3 will leave it. Headers after an LBAD are dropped until the
+       LRTY, and an LRTY taken in the same cycle as a header applies before
+       it.
+     - Pipeline model, run and passing, and failing with the stale bypass
+       planted; ``header_errors`` not run yet
+   * - 10
+     - A ``div_sync`` that arrives after the divided domains leave reset is
+       ignored. CLK_LL stays one to three CLK_TP periods off the hub's
+       divider, and three of the four phases break the hub interface
+       budgets.
+     - medium
+     - CLK_PB and CLK_LL stay in reset until the divider has taken a
+       ``div_sync``. A later one that disagrees realigns the divider by
+       suppressing gate pulses, never shortening a cycle, and sets a sticky
+       status bit.
+     - ``div_sync``, four-state simulation; not run yet
+   * - 11
+     - In idle the 16 macro clock pins on CLK_LL keep toggling. At
+       16 x 2 x 1.345 pJ x 281.25 MHz, about 12 mW, idle power is about a
+       quarter of the workload's.
+     - high
+     - The CLK_LL macro clock pins sit behind one gate per buffer, which is
+       off in idle.
+     - Idle power script on ``idle`` and ``workload`` activity; not run yet
+   * - 12
+     - Trees built to the separate insertion limits of 350 and 420 ps put
+       CLK_TP and CLK_PB crossing registers 70 ps apart, which leaves
+       10 ps of the 80 ps skew budget for spread.
+     - medium
+     - All three trees are built to one common latency of at most 350 ps
+       at crossing registers and macro pins. The 420 ps limit is a ceiling
+       only.
+     - Skew script, clock tree run; not run yet
+   * - A
+     - A CLK_TP reset issued the full initial credits again while header
+       entries, slots and queue entries were still occupied, so the router
+       could send into them.
+     - high
+     - While ``credit_restart`` is high, each class's issued counter is
+       loaded with its committed and dropped counts, so credits are
+       returned only for free entries and the rest as they are released.
+     - ``reset_tp``, ``reset_pb``, ``reset_ll``; not run yet
+   * - B
+     - Resets asserted asynchronously drove synchronous logic in domains
+       that keep running, so the assertion could arrive near a clock edge
+       and parts of a domain could enter reset a cycle apart.
+     - high
+     - Each reset synchronizer is followed by two plain flops on the
+       free-running CLK_TP, so a reset both rises and falls at a CLK_TP
+       edge.
+     - ``reset_tp``, ``reset_pb``, ``reset_ll``; not run yet
+   * - C
+     - A converter that started every transport packet in a new 128-bit
+       word gave a 3-word header packet two 128-bit words, four CLK_TP
+       cycles of capacity for three of arrival, so back-to-back header
+       packets overran it.
+     - high
+     - The converter packs lanes without gaps. A 128-bit word can carry
+       the end of one packet in lane 0 and the start of the next in lane 1,
+       and the decapsulator parses both in one cycle.
+     - ``bursts``, ``short_dpps``; not run yet
+   * - D
+     - No rule said what follows a replayed DPH or when its slot is
+       released, so a replay could go out without its payload or read a
+       slot that had been reused.
+     - medium
+     - A replayed DPH is followed by its whole payload again, and its slot
+       is held until the LGOOD of its header (release point as in M1).
+     - Message model, run and passing; ``header_errors`` not run yet
+   * - E
+     - The flag that the divider has taken a ``div_sync`` had no workable
+       clear. Cleared by any reset, it held a domain reset alone until a
+       ``div_sync`` that the hub need not send again. Never cleared, it let
+       a divider with a random phase after scan run traffic.
+     - medium
+     - The flag is cleared only while all three reset synchronizers
+       assert, one ``div_sync`` is needed after that, and a later reset of
+       a single domain needs none.
+     - ``div_sync``, ``reset_pb``, ``reset_ll``; not run yet
+   * - M1
+     - The LGOOD of a DPH returns within 5 cycles, while its payload takes
+       up to 65 more words. Released by that LGOOD, the slot is free while
+       it is still being read, and the next DPP can overwrite it.
+     - high
+     - A slot is released at the later of the LGOOD of its header and the
+       last payload word of its latest sending.
+     - Message model, run and passing; ``workload``, ``header_errors`` not
+       run yet
+   * - M2
+     - An LRTY taken between a dropped DPH and its payload words ends the
+       wait, so the payload words arrive with no header and are a link
+       error.
+     - medium
+     - Payload words take the decision made for their header. An LRTY
+       applies only to headers taken in its cycle or later.
+     - Message model, run and passing; ``header_errors`` not run yet
+   * - M3
+     - An LBAD lost in a recovery leaves the receiver waiting for an LRTY
+       that never comes. It drops every header sent after the entry into
+       U0, and the link stops.
+     - high
+     - Each entry into U0 clears the receiver's waiting flag and the
+       transmitter's pending LRTY.
+     - Message model, run and passing; ``header_errors`` not run yet
+   * - M4
+     - An LCRD lost in a recovery puts the LCRD index out of turn after
+       the entry into U0, which is a link error.
+     - medium
+     - Both sides restart the LCRD index at 0 on each entry into U0.
+     - Message model, run and passing; ``header_errors`` not run yet
+   * - M5
+     - ``hub_up_ready`` computed from the slots already taken lets a DPH
+       in while the DPHs ahead of it in stages 1 and 2 hold the last
+       slots. The third of three back-to-back short DPPs finds no slot.
+     - high
+     - A DPH counts as holding a slot from the cycle after it is taken,
+       and ``hub_up_ready`` is computed from registers only.
+     - Pipeline model, run and passing; ``short_dpps`` not run yet
