@@ -395,12 +395,20 @@ the adapter sends neither the rest of a cut packet nor the remaining
 segments of a cut DPP, and it resumes with the next header, configuration
 reply or link-state change packet.
 
-A downstream packet is malformed when its kind is 5 to 7, its length
-does not fit its kind, it is a segment with no DPH before it, it is not a
-segment while a DPP stream is incomplete, a segment runs past the stream,
-``start`` and ``end`` disagree with the length, or a DPH gives a data
-length over 1,024. A malformed packet, and the whole DPP it belongs to,
-is dropped and counted, and its credits are returned.
+A downstream packet ends at the word with ``tp_rx_end`` or at its last
+word by length, whichever comes first. A valid word without
+``tp_rx_start`` outside a packet is discarded and not counted.
+
+A downstream packet is malformed when its kind is 4 to 7, its length does
+not fit its kind, its end flag and its length disagree, a new start cuts
+it, it is a segment with no DPH before it, it is not a segment while a DPP
+stream is incomplete, a segment runs past the stream, or a DPH gives a
+data length over 1,024. The CRC-16 of a header is judged before its data
+length, so a DPH with a bad CRC-16 is a header CRC-16 error whatever its
+data length, and only one with a good CRC-16 is malformed for its length.
+A malformed packet, and the whole DPP it belongs to, is dropped and
+counted once, and its credits are returned. *Datapath*, section Drops,
+gives how the other packets of a dropped DPP are counted.
 
 Credits
 -------
@@ -426,20 +434,27 @@ link-state changes.
 The adapter returns one credit per CLK_TP cycle, header before data before
 control, whenever the entries of that class that are free, less the credits
 that the router holds and the packets on their way in, are more than zero.
-A packet consumes its credits when its first word arrives. A dropped
-packet frees its credits at once. After any reset the credit reset output
-stays high until the domain is out of reset, the router clears its counts,
-and the adapter then returns credits only for entries that are free at
-that time. Entries still occupied are returned as they are released.
+A packet consumes its credits when its first word arrives, by its kind
+alone: kind 0 a header credit, and a data credit as well when payload byte
+0 bits ``[4:0]`` are 8, whatever its CRC-16 or length, kinds 2 to 4 a
+control credit, and kinds 1 and 5 to 7 none. A dropped packet frees its
+credits at once. A packet that finds its header buffer, data buffer or
+control queue full was sent without a credit. It is dropped and counted as
+malformed, and no credit is returned for it. After any reset the credit
+reset output stays high until the domain is out of reset, the router clears
+its counts, and the adapter then returns credits only for entries that are
+free at that time. Entries still occupied are returned as they are
+released.
 
 Upstream, the adapter starts a header packet only with a header credit,
 a DPH only with a header and a data credit, and a configuration reply or
 link-state change only with a control credit. Segments need none. The
 credit check and the send grant take one CLK_TP cycle. A start consumes
 its credits when transport send takes it. The adapter counts at most 63
-credits of each class and ignores a credit beyond that. While
-``tp_tx_credit_reset`` is high it holds no upstream credits and ignores
-those that arrive.
+credits of each class and ignores a credit beyond that, and a credit of
+class 3. While credit exchange restarts it holds no upstream credits and
+ignores those that arrive, in the window given in the specification,
+section Resets.
 
 Hub words
 ---------
@@ -551,7 +566,10 @@ Link commands
      - after the hub's LAU
      - after the adapter's LAU
 
-Other types are ignored and counted as link errors.
+Types 10 to 15 are ignored and counted as link errors (counter 31 and
+STATUS bit 6), but they do not take the link to Recovery. A
+power-management command that the link state does not expect is ignored
+and not counted.
 
 Header retry
 ~~~~~~~~~~~~
@@ -613,21 +631,27 @@ Power management
 
 The hub requests U1 or U2 with LGO_U1 or LGO_U2. The adapter answers LAU
 when the CONTROL register accepts that state, no downstream header or
-configuration reply is waiting to be sent, and every sent header has been
-acknowledged. Otherwise it answers LXU. After LAU it waits for LPMA and
-then enters the state. With no LPMA within PM_TIMEOUT cycles the link
-goes to Recovery. In U1 the link moves to U2 after U2_TIMEOUT cycles.
+configuration reply is waiting to be sent, every sent header has been
+acknowledged and no U3 request is held. Otherwise it answers LXU. After LAU
+it waits for LPMA and then enters the state. With no LPMA within PM_TIMEOUT
+cycles the link goes to Recovery. In U1 the link moves to U2 after
+U2_TIMEOUT cycles.
 
 Either side leaves U1 or U2 by LFPS. The adapter does so when a downstream
-header or configuration reply is waiting: it drives ``sb_lfps_send`` for
-U1_EXIT_TIME or U2_EXIT_TIME cycles and then enters Recovery. An
-``sb_lfps_detect`` in U1 or U2 takes the link to Recovery directly.
-Recovery lasts RECOVERY_TIME cycles and ends in U0.
+header or configuration reply is waiting, a U3 request is held or CONTROL
+bit 3 is written. It drives ``sb_lfps_send`` for U1_EXIT_TIME or
+U2_EXIT_TIME cycles, ended early by ``sb_lfps_detect``, and then enters
+Recovery. An ``sb_lfps_detect`` in U1 or U2 takes the link to Recovery
+directly. Recovery lasts RECOVERY_TIME cycles and ends in U0.
 
-U3 is entered only at the far side's request: a downstream link-state
-change to U3 makes the adapter send LGO_U3, and after the hub's LAU the
-adapter sends LPMA and enters U3. An LXU leaves the link in U0. A change to
-U0 while in U3, or an ``sb_lfps_detect``, leaves U3 through Recovery.
+U3 is entered only at the far side's request. A downstream link-state
+change to U3 is held until the adapter is quiet, with every buffer, queue
+and unit empty and every sent header acknowledged, and the adapter then
+sends LGO_U3. After the hub's LAU the adapter sends LPMA and enters U3. An
+LXU leaves the link in U0 and ends the request. *Link-state engine and
+configuration*, section Held U3 request, gives where a request is held and
+what cancels it. A change to U0 while in U3, or an ``sb_lfps_detect``,
+leaves U3 through Recovery.
 
 Link states
 -----------
@@ -673,9 +697,10 @@ Link states
      - yes
 
 Each tunneled change is sent upstream as a link-state change packet with
-the new state's code. Downstream link-state change packets are requests:
-code 0 (a warm reset, which takes the link to Rx.Detect), 2 (leave U3) and
-5 (enter U3). Other codes are counted and ignored.
+the new state's code, by the rules of *Link-state engine and
+configuration*, section Reports. Downstream link-state change packets are
+requests: code 0 (a warm reset, which takes the link to Rx.Detect), 2
+(leave U3) and 5 (enter U3). Other codes are counted and ignored.
 
 The link is in SS.Disabled while ``sb_vbus`` is low or CONTROL bit 0 is 0.
 Otherwise it starts in Rx.Detect, where ``sb_rx_detect`` is held until
@@ -721,13 +746,15 @@ Both request paths carry the same request word:
 The transport path uses configuration request and reply packets. The hub
 path uses a Vendor Device Test LMP, a USB3 header of type 0 with subtype 3
 in DW0 bits ``[8:5]``, whose DW1 is the request word and DW2 the write
-data. The reply goes to the hub as the same LMP type with DW1 the reply
-word and DW2 the read data. Every other LMP is carried through like any
-header.
+data. The reply goes to the hub as the same LMP type with DW0 of the
+request, DW1 the reply word and DW2 the read data. Every other LMP is
+carried through like any header. Reserved bits of a reply word are 0.
 
-A write is applied and the register is then read back into the reply, so a
-reply gives the value after the write. A request to an address of 48 or
-more changes nothing and gets a reply with bit 16 set and read data 0.
+A reply gives the register as it stands one CLK_LL cycle after the
+request's write, so it shows the write, a hardware update at the same
+edge and the request's own count in counter 21 or 23. A request to an
+address of 48 or more changes nothing and gets a reply with bit 16 set
+and read data 0.
 
 Requests of the two paths that meet in one cycle are served transport
 path first, and a hub-path request then sees the transport request's
@@ -775,8 +802,8 @@ read-only registers show live values.
      - LINK_STATE
      - RO
      -
-     - ``[3:0]`` link state code, ``[7:4]`` last downstream link-state
-       request
+     - ``[3:0]`` link state code, ``[7:4]`` code of the last downstream
+       link-state change, ignored codes included (0 after reset)
    * - 4
      - PATH
      - RW
@@ -865,11 +892,12 @@ read-only registers show live values.
    * - 20
      - Malformed downstream packets
    * - 21
-     - Transport-path configuration requests
+     - Transport-path configuration requests, counted when served
    * - 22
-     - Downstream link-state changes
+     - Downstream link-state changes, ignored codes included, counted when
+       taken from the control queue
    * - 23
-     - Hub-path configuration requests
+     - Hub-path configuration requests, counted when served
    * - 24
      - Headers sent to the hub for the first time
    * - 25

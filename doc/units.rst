@@ -43,14 +43,19 @@ Clock and reset signals
      - CLK_TP register: the gated branches are off
    * - ``tp_reset``
      - top
-     - Reset of the CLK_TP domain, active high
+     - Reset of the CLK_TP domain, active high, loaded from
+       ``tp_reset_warn`` and held until a CLK_PB edge
    * - ``tp_reset_warn``
      - ``u3a_reset_sync``
      - High one cycle before ``tp_reset`` rises
    * - ``pb_reset``, ``ll_reset``
      - top
-     - Resets of the CLK_PB and CLK_LL domains, active high, also held
-       until the divider has taken a ``div_sync``
+     - Resets of the CLK_PB and CLK_LL domains, active high, loaded from
+       their warnings, held until an edge at which both divided clocks rise
+       and until the divider has taken a ``div_sync``
+   * - ``all_reset``
+     - top
+     - All three synchronizers assert their own reset output
    * - ``credit_restart``
      - top
      - ``tp_reset | pb_reset | ll_reset``
@@ -58,13 +63,27 @@ Clock and reset signals
      - top
      - ``pb_reset | ll_reset``: clears both sides of every split buffer and
        queue
+   * - ``wake``
+     - top
+     - ``rx_busy | credit_restart``: ends idle
+   * - ``quiet``
+     - top
+     - Every buffer, queue and unit is empty (below)
 
 Each reset pin passes through its own ``u3a_reset_sync`` on
 ``clk_tp_free``: two flops with asynchronous clear behind the pin, then two
-plain flops, so that the reset both rises and falls at a CLK_TP edge. All
-reset signals above are CLK_TP registers and are used as synchronous
-resets in every domain. In ``scan_mode`` the synchronizer output follows the
-pin.
+plain flops. The first plain flop gives ``reset_warn`` and the second the
+synchronizer's ``reset``, which feeds only ``all_reset``. All reset signals
+above are CLK_TP registers and are used as synchronous resets in every
+domain, and their timing is given in the specification, section Resets.
+In ``scan_mode`` both synchronizer outputs follow the pin.
+
+``quiet`` is high when all four buffer occupancies are 0, both control
+queues are empty, ``cfg_free`` is 4, and none of ``rx_busy``, the busy
+outputs of the decapsulator, encapsulator, transport send and hub receive,
+``tx_pending``, ``tx_unacked`` and ``local_valid`` is high. An occupancy is
+the write pointer less the release pointer of its buffer, and for a data
+buffer the write pointer is the commit pointer.
 
 Crossing rules
 --------------
@@ -102,14 +121,15 @@ Downstream header entry (184 bits, written by the decapsulator):
    * - ``[95:0]``
      - USB3 header, DW0 to DW2
    * - ``[111:96]``
-     - CRC-16 regenerated over ``[95:0]``
+     - CRC-16 as received, which equals the one regenerated over
+       ``[95:0]`` for every stored header
    * - ``[143:112]``
      - CRC-32 regenerated over the data, inverted when the received CRC-32
-       was wrong
+       was wrong, 0 for a header without payload
    * - ``[144]``
      - DPH: a payload follows in the next data slot
    * - ``[145]``
-     - Received CRC-32 was wrong
+     - Received CRC-32 was wrong, 0 for a header without payload
    * - ``[183:146]``
      - 0
 
@@ -129,7 +149,8 @@ Upstream header entry (184 bits, written by hub receive):
    * - ``[115]``
      - DPH: a payload follows in the next data slot
    * - ``[147:116]``
-     - Stream bytes 1,024 to 1,027 of a DPH's DPP as received, else 0
+     - Stream bytes 1,024 to 1,027 of a DPH's DPP as received, written
+       when hub receive commits the slot, else 0
    * - ``[183:148]``
      - 0
 
@@ -138,8 +159,7 @@ bytes, row ``r`` bytes ``16r`` to ``16r+15``. Upstream rows hold the DPP
 stream as the hub sent it, data and CRC-32. Slots are used and released in
 order, so the slot of the ``k``-th DPH in a buffer is ``k mod 4``. An
 upstream slot holds the first 1,024 bytes of the stream, and the rest of a
-1,028-byte stream travels in the header entry of its DPH, which hub
-receive writes when it commits the slot.
+1,028-byte stream travels in the header entry of its DPH.
 
 Control queue entry (65 bits): ``[63:0]`` the 8 payload bytes of a
 configuration request, configuration reply or link-state change, ``[64]``
@@ -213,8 +233,13 @@ phase, so no cycle of either divided clock is shortened. It counts a
 realignment only when the divider had already taken a ``div_sync``. In
 ``scan_mode`` every gate passes each edge through its test enable.
 
-``idle`` rises when ``idle_req`` is high and ``wake`` is low, and falls at
-once with ``wake`` or when ``idle_req`` falls.
+``idle`` is decided two cycles ahead of the gates, like the enables:
+``idle`` in cycle ``c + 2`` is ``idle_req & ~wake`` in cycle ``c``, and
+``pb_en_next`` and ``pb_en`` already include it, so no CLK_PB edge is
+enabled in idle. The first
+edge of ``clk_tp_gated`` comes at the third CLK_TP edge after ``wake``
+rises. The top drives ``wake`` as ``rx_busy | credit_restart``, so a reset
+of any domain ends idle.
 
 u3a_reset_sync
 ~~~~~~~~~~~~~~
@@ -266,13 +291,8 @@ u3a_tp_rx (TP)
      - out
      - Credits the router holds, as in the DN_CREDITS register
 
-The port registers and an elastic stage of 8 words run on
-``clk_tp_free``, so that words that arrive while idle wait for the clocks.
-Words are paired into lanes without gaps. For each class ``issued`` counts
-credits returned; a credit is returned while ``issued - released -
-dropped`` is less than the capacity. While ``credit_restart`` is high,
-``issued`` is loaded with ``committed + dropped`` and the elastic stage is
-emptied. ``tp_rx_credit_reset`` is ``credit_restart`` registered.
+The elastic stage, lane packing, credit return and restart are given in
+*Datapath*, section Transport receive.
 
 u3a_decap (PB)
 ~~~~~~~~~~~~~~
@@ -321,9 +341,8 @@ u3a_decap (PB)
      - out
      - A packet or DPP is in progress
 
-A DPH entry is written only after its last segment, so its payload is
-complete in the slot when the entry becomes visible. A header with a bad
-CRC-16 is dropped with its DPP.
+The pipeline, its parsing, write and drop rules are given in *Datapath*,
+section Decapsulator.
 
 u3a_header_buffer (split)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,15 +373,25 @@ u3a_header_buffer (split)
    * - ``rd_rewind``
      - in
      - Read pointer back to the release pointer
-   * - ``release``
+   * - ``rel_next``
      - in
      - Advance the release pointer
    * - ``empty``, ``rd_ptr[5:0]``, ``rel_ptr[5:0]``
      - out
-     - ``empty`` when the read pointer equals the write pointer
+     - ``empty`` when the read pointer equals the written pointer
 
-Four ``u3a_sram_32x46`` side by side. The upstream copy pulses
-``release`` with ``rd_next``.
+Four ``u3a_sram_32x46`` side by side, written through an input register
+at the write edge after ``wr_en``. ``wr_ptr`` advances at the edge that
+takes ``wr_en``, and ``full`` is high when ``wr_ptr`` less ``rel_ptr`` is
+32. The read side compares with a written pointer that follows ``wr_ptr``
+one write edge later and so counts only entries whose macro write has
+happened, and ``empty`` is a register. A registered read enable reads the
+entry at the read pointer once, as soon as it is written, and again after
+a rewind, and ``rd_data`` holds it until the read pointer moves. A rewind
+moves the read pointer to the release pointer as it stands after any
+release in the same cycle, and a ``rd_next`` in that cycle is cancelled.
+The upstream copy ties ``rel_next`` to ``rd_next`` and ``rd_rewind`` to
+0.
 
 u3a_data_buffer (split)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,21 +417,30 @@ u3a_data_buffer (split)
      -
    * - ``rd_slot[1:0]``, ``rd_row[5:0]``, ``rd_en_lo``, ``rd_en_hi``
      - in
-     - Read bytes 0 to 7 and/or 8 to 15 of a row
+     - Read bytes 0 to 7, bytes 8 to 15 or both of a row
    * - ``rd_data[127:0]``
      - out
      - One cycle later
-   * - ``release``
+   * - ``rel_next``
      - in
      - Release the oldest slot
    * - ``rel_ptr[2:0]``, ``committed_ptr[2:0]``,
        ``desc_bytes[43:0]``, ``desc_bad[3:0]``
      - out
-     - Read side: release pointer, write pointer, and each slot's
-       descriptor (11 bits a slot)
+     - Read side: release pointer, committed pointer, and each slot's
+       descriptor (slot ``s`` at bits ``[11s+10:11s]``)
 
 Four ``u3a_sram_128x64``: slot ``s`` is in pair ``s[1]`` at addresses
-``{s[0], row}``, the first macro of a pair holding bytes 0 to 7.
+``{s[0], row}``, the first macro of a pair holding bytes 0 to 7. Rows are
+written through an input register at the write edge after ``wr_en``.
+``wr_ptr`` advances at ``commit``, and ``committed_ptr`` follows it one
+write edge later, when the last row of the slot is in the macros. A
+slot's descriptor is written at its commit. ``full`` is high when
+``wr_ptr`` less ``rel_ptr`` is 4, so only committed slots count. The read
+side drives ``rd_slot``, ``rd_row`` and the read enables from registers and
+reads only committed slots. The downstream copy ties ``commit_bytes`` and
+``commit_bad`` to 0 and leaves the descriptors unused, because the header
+entry carries the length and the CRC-32 state.
 
 u3a_control_queue (split, registers)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,6 +626,9 @@ u3a_link_state (LL)
      - out
      - Event pulses of counters 31 and 42 to 45, 47
 
+The states, timers, handshakes and reports are given in *Link-state
+engine and configuration*.
+
 u3a_config (LL)
 ~~~~~~~~~~~~~~~
 
@@ -596,7 +637,9 @@ state changes too and passes them to the link-state engine), the hub path
 from its own four-entry queue, writes replies and link-state reports into
 the upstream control queue, and sends hub-path replies through
 ``local_*``. It holds the registers, adds the event counts of every unit
-and drives ``control``, the timers and ``path[7:0]``.
+and drives ``control``, the timers and ``path[7:0]``. Its serving order and
+counting are given in *Link-state engine and configuration*, section
+Configuration unit.
 
 u3a_encap (PB)
 ~~~~~~~~~~~~~~
@@ -641,41 +684,11 @@ Parameter ``BUFFER_LANES`` (8 to 16, a multiple of 4) sets the bytes per
 CLK_PB cycle of the payload path: slot reads, CRC-32 and realignment.
 Header packets are built at 128 bits.
 
-Headers are read ahead into a queue of two entries. A DPH takes the next
-slot in order as soon as hub receive has committed it, that is when
-``db_committed_ptr`` differs from the slot number. The encapsulator counts
-slots itself and does not use ``db_rel_ptr``, so that it can read the next
-slot while the current one is still being sent. At most two DPPs are in
-progress, one being framed and one being read.
-
-Slot rows are read into a queue of four rows, in halves at 8 lanes and
-whole otherwise, and every byte past the shorter of the stream and the
-descriptor length is set to 0 there. Stream bytes 1,024 to 1,027 are taken
-from the header entry in place of a 65th row. The CRC-32 takes
-``BUFFER_LANES`` bytes in each cycle. Its chunks are aligned to the end of
-the data by a lead of ``-L mod BUFFER_LANES`` zero bytes and a preset that
-returns the register to all ones after the lead, so the last chunk is
-never partial. The framer takes a row once the CRC-32 has read it. Each
-segment word holds the last 4 bytes of the previous row and the first 12
-of the current one, and a full segment ends with a word that holds only
-those 4 bytes. The received CRC-32 is compared, and replaced, in the word
-that carries the first CRC-32 byte.
-
-At 8 lanes the CRC-32 takes 129 cycles for the 1,028 bytes of a
-1,024-byte DPP and the framing adds one, so a DPP leaves every 130 CLK_PB
-cycles against the 132 in which the hub delivers it. At 12 and 16 lanes
-the four rows in flight set the rate, and a 1,024-byte DPP takes 110 and
-83 cycles. A header packet takes two cycles.
-
-At a packet boundary outside a DPP a waiting control queue entry goes
-first, then the next header. ``uq_rd_en`` is high in the cycle in which
-the entry is loaded into the word to transport send, and ``hb_rd_next``
-depends on registers only. ``db_release`` is a pulse in the cycle after
-the last word of the DPP is taken. ``ev_header`` counts header packets
-taken, ``ev_payload`` DPPs released and ``ev_payload_crc`` inverted
-CRC-32s. ``busy`` is high while a header, slot or word is held.
-``pb_reset`` and ``buffer_flush`` clear everything but the event counters,
-which only ``pb_reset`` clears.
+``uq_rd_en`` is high in the cycle in which the entry is loaded into the
+word to transport send, and ``hb_rd_next`` depends on registers only.
+``busy`` is high while a header, slot or word is held. Slot order, packet
+building, CRC handling, rates, event counting and resets are given in
+*Datapath*, section Encapsulator.
 
 u3a_tp_tx (TP)
 ~~~~~~~~~~~~~~
@@ -706,26 +719,9 @@ u3a_tp_tx (TP)
 
 The port registers and the credit counters run on ``clk_tp_free``, and
 the split stage, which holds lane 1 of a taken word, on ``clk_tp_gated``.
-``tx_ready`` is set at the end of each cycle with ``pb_en_next`` high from
-the encapsulator's current word. It is high for a word that is not a
-start, for a start of class 3 and for a start whose class has its credits
-(header, header and data, or control), and low while ``credit_restart`` or
-``tp_reset_warn`` is high. A word is taken at the end of a cycle with
-``pb_en`` high when ``tx_valid`` and ``tx_ready`` are high. Its lane 0 is
-on the port in the next cycle and lane 1, when used, in the one after. A
-taken start removes the credits of its class. A credit from the router
-adds one in the cycle after its port register, and each count stops at 63.
-
-An open packet is ended with an abort word in place of its next word when
-``buffer_flush`` is high, or in the cycle that ``tp_reset_warn`` is high,
-so that the abort word is on the port in the first cycle of ``tp_reset``.
-A word handed over in a cycle with ``credit_restart`` or ``tp_reset_warn``
-high is lost. After ``tp_reset`` every word is taken and dropped until a
-start of class 0, 1 or 2, so the tail of a cut packet and the segments of
-a cut DPP never reach the router. While ``credit_restart`` is high the
-counts are 0 and the port sends nothing but the abort word.
-``tp_tx_credit_reset`` is ``credit_restart`` registered. ``busy`` is high
-while lane 1 is held or a packet is open on the port.
+``busy`` is high while lane 1 is held or a packet is open on the port. The
+credit check, word format and abort are given in *Datapath*, section
+Transport send.
 
 Wrappers
 ~~~~~~~~

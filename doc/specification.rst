@@ -1,0 +1,375 @@
+Bantayan-U3A specification
+==========================
+
+Bantayan-U3A is the tunneled USB3 upstream adapter of a USB4 hub. It joins
+the hub's upstream-facing USB3 link layer to the router's transport layer.
+Downstream, transport packets from the router are rebuilt into USB3 header
+packets and data packets (DPPs) and sent to the hub. Upstream, the hub's
+headers and DPPs are cut into transport packets. Toward the hub the
+adapter is the link partner: it acknowledges and replays headers, answers
+power-management link commands and emulates U1 and U2, while the LTSSM
+changes that matter to the far side travel through the tunnel.
+
+The block is one flat level, `u3a`. The ports, packet formats, link
+protocol and registers are given in the Interface chapter, and the module
+boundaries in the Units and internal interfaces chapter.
+
+.. toctree::
+
+   interface
+   units
+   link_state
+   datapath
+   retry_model
+   design_review
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Transport receive
+     - ``u3a_tp_rx``
+     - CLK_TP
+     - Port registers, elastic stage, credit return by class, packing of
+       64-bit words into two-lane 128-bit words
+   * - Decapsulator
+     - ``u3a_decap``
+     - CLK_PB
+     - Parses transport packets, checks CRC-16 and CRC-32, writes headers,
+       slots and control entries
+   * - Header buffer (two)
+     - ``u3a_header_buffer``
+     - split
+     - 32 entries of 184 bits in four 32x46 macros
+   * - Data buffer (two)
+     - ``u3a_data_buffer``
+     - split
+     - Four 1,024-byte slots in four 128x64 macros
+   * - Control queue (two)
+     - ``u3a_control_queue``
+     - split
+     - Four entries of configuration and link-state packets
+   * - Hub transmit
+     - ``u3a_hub_tx``
+     - CLK_LL
+     - Downstream headers and payloads, sequence numbers, replay
+   * - Hub receive
+     - ``u3a_hub_rx``
+     - CLK_LL
+     - Upstream words, the LGOOD path, link command select
+   * - Link-state engine
+     - ``u3a_link_state``
+     - CLK_LL
+     - LTSSM emulation, U1 and U2 timing, tunneled link-state changes,
+       idle request
+   * - Configuration
+     - ``u3a_config``
+     - CLK_LL
+     - 48 registers, both request paths, event counters
+   * - Encapsulator
+     - ``u3a_encap``
+     - CLK_PB
+     - Builds header packets and DPP segments, regenerates CRCs
+   * - Transport send
+     - ``u3a_tp_tx``
+     - CLK_TP
+     - Credit check and send grant, 128-bit to 64-bit split, abort
+   * - Clock unit
+     - ``u3a_clock``
+     - root
+     - Scan multiplexer, phase counter, root and macro clock gates
+   * - Reset synchronizer (three)
+     - ``u3a_reset_sync``
+     - CLK_TP
+     - Asynchronous assertion at the pin, synchronous assertion and
+       release inside
+
+Data flow and rates
+-------------------
+
+The transport side moves 64 bits in every CLK_TP cycle (72 Gbps) and the
+hub side 128 bits in every CLK_LL cycle (36 Gbps). A 1,024-byte DPP takes
+136 transport words (a three-word header packet, four segments of 33 words
+and a one-word segment that carries the last four bytes of the stream) and
+66 hub words (the header, 64 data words and a word with the CRC-32). The
+router can therefore deliver a DPP in 136 CLK_TP cycles, while the hub
+needs 264. The throughput goal of 35.5 Gbps is 98.6% of the hub's rate, so
+the hub transmitter must send DPPs back to back: one idle CLK_LL cycle per
+DPP would already give 35.46 Gbps.
+
+Downstream, transport receive packs words into two lanes of a 128-bit
+CLK_PB word without gaps, so a word may hold the end of one packet and the
+start of the next. The decapsulator parses both lanes in one cycle and
+never stalls, because the transport port has no ready. If each packet had
+to start a new 128-bit word, a stream of three-word header packets would
+need four CLK_TP cycles per packet against the three in which they arrive,
+and 32 header credits allow 32 such packets back to back. The downstream
+path is 128 bits wide at every ``BUFFER_LANES`` setting for the same
+reason: credits bound the packets in flight but not their rate.
+
+Upstream, ``BUFFER_LANES`` sets the bytes per CLK_PB cycle of the payload
+path in the encapsulator (slot reads, CRC-32 and realignment). At 8 lanes
+the 1,028 bytes of a 1,024-byte DPP stream take 128.5 CLK_PB cycles, within
+the 132 CLK_PB cycles in which the hub delivers its 66 words. Headers and
+transport framing are built at 128 bits at every setting. Segments start
+at stream offsets that are multiples of 256, so the upstream realignment is
+a fixed shift of four bytes behind the transport header.
+
+CRC handling
+~~~~~~~~~~~~
+
+Every CRC is checked where it enters and regenerated where it leaves.
+Downstream, a header with a bad CRC-16 cannot be trusted and is dropped
+with its DPP, and its credits are returned. A DPP whose CRC-32 is wrong is
+forwarded with the regenerated CRC-32 inverted, so the hub rejects it as
+it would have rejected the original. Upstream, the hub link's retry
+protects headers, and the encapsulator regenerates the CRC-16 and CRC-32,
+inverting the CRC-32 when the received one was wrong or the payload was cut.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Contents
+   * - CLK_TP
+     - port ``clk_tp``
+     - 888.889 ps
+     - 27 / 8 ps
+     - Transport ports, elastic stage, credit counters, converters, clock
+       unit, reset synchronizers
+   * - CLK_PB
+     - divide-by-2 gate
+     - 1,777.778 ps
+     - 53 / 8 ps
+     - Decapsulator, encapsulator, write side of the downstream buffers,
+       read side of the upstream buffers
+   * - CLK_LL
+     - divide-by-4 gate
+     - 3,555.556 ps
+     - 107 / 8 ps
+     - Hub units, link-state engine, configuration, the other buffer sides
+   * - SCAN_CLK
+     - port ``scan_clk``
+     - 10 ns
+     - 300 / 8 ps
+     - Scan shift only
+
+The root is at the middle of the south edge. ``clk_tp`` and ``scan_clk``
+meet in ``u3a_clock_mux``, selected by ``scan_mode``. Its output feeds a
+clock buffer for the free-running CLK_TP branch and three integrated clock
+gates of one type, for the gated CLK_TP branch, CLK_PB and CLK_LL. The
+dividers are these gates. A 2-bit phase counter on the free-running branch
+enables the CLK_PB gate in every second cycle and the CLK_LL gate in every
+fourth, so CLK_PB and CLK_LL are generated clocks on the gate outputs with
+edges 1, 2, 5 and 1, 2, 9 of CLK_TP. Their high phase is one CLK_TP high
+phase. No divider flop and no second gate stand ahead of a divided tree,
+so all three trees start at one point and can be built to one latency.
+
+CLK_TP, CLK_PB and CLK_LL rise together at every CLK_LL edge. Every path
+between them is a timed path with one CLK_TP period for setup, because a
+register on the faster clock that changes at the edge before a slower
+capture edge leaves exactly one CLK_TP period, and the hold check is edge
+aligned. About 600 bits cross between CLK_TP and CLK_PB in the converters,
+and the two-port macros are written on one clock of the family and read on
+another. The crossing rules of the Units chapter keep every crossing a
+level, pointer or counter, so no event is lost or seen twice.
+
+The three trees are built to one common latency of at most 350 ps at the
+crossing registers and macro pins, so that their spread, not their
+difference, uses the 80 ps skew budget. The 420 ps limit of CLK_PB and
+CLK_LL is a ceiling, not a target. The macros need 50 ps of hold, 55 ps
+with the 10% derate that their typical-only timing view carries, so their
+clock pins are placed about 40 ps earlier than the registers that drive
+them. A DFFHQNx1 launch of about 40 ps at the fast corner then meets
+55 ps plus 8 ps of uncertainty less 40 ps, where a late macro clock would
+need about five hold buffers on each of over a thousand macro inputs. Read
+data pays the 40 ps from a period of 1,778 ps or 3,556 ps.
+
+Idle
+~~~~
+
+In emulated U2 with no traffic, with CONTROL bit 4 set, the link-state
+engine requests idle. The clock unit then turns off the gated CLK_TP
+branch, the CLK_PB gate and the four CLK_LL macro gates, one for each
+buffer's CLK_LL side. The free-running branch keeps the transport port
+registers, the elastic stage, the credit counters and the wake logic.
+CLK_LL keeps running, and its register banks are gated by their enables
+through clock gates that synthesis inserts.
+
+Idle is decided two CLK_TP cycles ahead of the gates, like the divider
+enables: ``idle`` in cycle ``c + 2`` is ``idle_req`` and not ``wake`` in
+cycle ``c``. ``wake`` is high while transport receive holds a word and
+while credit exchange restarts, so a word from the router or a reset of
+any domain ends idle. The first edge of the gated CLK_TP branch is then
+the third CLK_TP edge after ``wake`` rises, and the first CLK_PB edge the
+third or fourth, depending on the phase. A word that arrives while idle waits
+in the elastic stage. Its eight words cover the wake latency, because
+credits already granted let the router send at once.
+
+Divider synchronization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``div_sync`` aligns the phase counter with the hub's own divide-by-4. It
+is captured on the free-running CLK_TP branch. When the pin is high in the
+CLK_TP cycle before edge ``H``, CLK_LL rises at edges ``H + 4k`` from then
+on. A ``div_sync`` that agrees with the running phase changes nothing.
+
+The gate enables are registers set two edges ahead, so edges ``H + 1`` and
+``H + 2`` still follow the old phase, and CLK_PB follows the new phase from
+``H + 3``. When the old phase has a CLK_LL edge at ``H + 1`` or ``H + 2``,
+the CLK_LL and CLK_PB edges at ``H + 4`` are suppressed and the first
+CLK_LL edge of the new phase is ``H + 8``, so one CLK_LL cycle lasts 7 or
+6 CLK_TP cycles. Otherwise the first is ``H + 4``, and the stretched cycle
+lasts 5. No cycle of either divided clock is shortened.
+
+The clock unit keeps a flag that a ``div_sync`` has been taken. Any pulse
+sets it, and it is cleared only while all three reset synchronizers
+assert, so at power-up or after a full reset exactly one ``div_sync``
+pulse is needed, and a later reset of one domain alone needs none. CLK_PB
+and CLK_LL are held in reset after their pins release until the flag is
+set, so a counter with a random phase after power-up or scan never runs
+traffic. A realignment sets STATUS bit 0 and is counted only while the
+flag is already set, so the first pulse after a full reset is never
+counted.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset pin. Each pin goes
+through its own ``u3a_reset_sync`` on the free-running CLK_TP branch: two
+flops cleared asynchronously by the pin and a plain flop, whose output is
+the domain's reset warning. The domain resets (``tp_reset``, ``pb_reset``
+and ``ll_reset``) are CLK_TP registers in the top, loaded from the
+warnings, and are used as synchronous resets in every domain, because a
+reset that falls at an arbitrary time would reach the running neighbours
+of a domain as an untimed event. The warning gives transport send one
+cycle before its own reset. A second plain flop in each synchronizer feeds
+only ``all_reset``. The pulse on a pin must last at least two CLK_TP
+cycles. Control registers are reset, datapath registers are not, and their
+contents are ignored until a control bit qualifies them.
+
+.. list-table:: Reset timing, in CLK_TP edges
+   :header-rows: 1
+
+   * - Signal
+     - Rises
+     - Falls
+   * - Reset warning (``tp_reset_warn`` and those of the other domains)
+     - At the first edge after the pin falls
+     - At the third edge after the pin rises
+   * - ``tp_reset``
+     - One cycle after ``tp_reset_warn``
+     - At the first CLK_PB edge after ``tp_reset_warn`` falls
+   * - ``pb_reset``, ``ll_reset``
+     - One cycle after the domain's warning
+     - At the first edge after the warning falls at which CLK_PB and CLK_LL
+       both rise and the divider has taken a ``div_sync``
+   * - ``credit_restart``
+     - With the first domain reset to rise
+     - With the last domain reset to fall
+   * - ``buffer_flush``
+     - With the first of ``pb_reset`` and ``ll_reset`` to rise
+     - With the last of them to fall
+   * - ``tp_rx_credit_reset``, ``tp_tx_credit_reset``
+     - One cycle after ``credit_restart``
+     - One cycle after ``credit_restart``
+
+A domain reset falls only at an edge of the clocks that take it, so every
+domain that takes a reset sees it even while its clock is idle or
+stretched, and both sides of every buffer see ``buffer_flush``. A reset of
+any domain also ends idle.
+
+For a CLK_TP reset, transport send loads the abort word in the cycle in
+which ``tp_reset_warn`` is high, so it is on the port in the first cycle of
+``tp_reset``. For a CLK_PB or CLK_LL reset it loads the abort word in the
+first cycle of ``buffer_flush``, and the word is on the port in the
+second. Transport receive discards the words on the
+``tp_rx`` pins from two cycles before ``tp_rx_credit_reset`` rises through
+its last high cycle, and returns the first credit in the third cycle in
+which ``tp_rx_credit_reset`` is low. Transport send ignores the credits on
+the ``tp_tx`` pins from two cycles before ``tp_tx_credit_reset`` rises to
+two cycles before its last high cycle.
+
+While a domain is in reset, every interface into it holds its transfer
+qualifiers inactive, and its neighbours see that state as a timed level.
+Each split buffer and queue has one flush rule: a reset of either side
+clears both sides' pointers, descriptors and counts together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - CLK_TP
+     - Words in transport receive and send are lost. An upstream packet
+       that was open is ended with an abort word in the first cycle of the
+       reset. The decapsulator abandons the packet and DPP in progress, and
+       the writes already in its write register still happen. Both credit
+       reset outputs stay high until the reset ends. The router clears its
+       counts, and the adapter reloads its count of credits issued with the
+       entries committed and dropped, so it then returns credits only for
+       entries that are free and the rest as they are released. Buffers,
+       queues and the hub link are untouched.
+   * - CLK_PB
+     - Both buffers and both queues in both directions are flushed, the
+       decapsulator and encapsulator restart, an open upstream packet is
+       aborted, and credit exchange restarts as for a CLK_TP reset.
+       Unacknowledged header state is lost, so the link-state engine takes
+       the hub link to Rx.Detect and reports the change upstream. The
+       configuration unit drops the requests in progress and their
+       replies, and its registers and counters keep their values.
+   * - CLK_LL
+     - The link-state engine returns to Rx.Detect, the configuration
+       registers take their reset values, both buffers and queues are
+       flushed, and credit exchange restarts.
+
+After a reset ends, every port serves a transfer in the first cycle: the
+hub ports and sideband in the first CLK_LL cycle, and the transport ports
+once credits are returned.
+
+Credits and queue depths
+------------------------
+
+Credits are counted by class so that one class can never overrun another
+class's storage. Counting them as packets of a common size fails: five
+512-byte DPPs would take 15 of 16 packet credits yet need five of four
+slots.
+
+For each class, transport receive keeps a count of credits issued. The
+buffers count entries committed and released, and the decapsulator counts
+packets dropped. A credit is returned while issued less released less
+dropped is below the capacity. That difference covers the credits the
+router holds, the packets on their way in, and the entries in use, so the
+router can never send into a full buffer. When credit exchange restarts,
+issued is loaded with committed plus dropped.
+
+The data slots are used in order and released in order, so a slot is the
+DPH's number modulo four. A downstream slot is held from the DPP's first
+segment until the hub's LGOOD of its header has come and its payload has
+been sent, because a replayed DPH is followed by its payload again. At the
+hub's rate a slot is read for 66 CLK_LL cycles, and the router refills a
+freed slot in about 34 CLK_LL cycles plus the credit round trip, so two
+slots already keep the hub busy and four leave room for the round trip and
+for the LGOOD turnaround.
+
+The 32 header entries of each direction are fixed by the memories. In the
+DPP workload one header is sent every 66 CLK_LL cycles, so header credits
+never limit it. A stream of headers alone is limited by the hub's rate of
+one header per CLK_LL cycle, which the decapsulator matches.
+
+The control queues hold four entries of configuration requests and
+link-state changes. The configuration unit serves one request in a few
+CLK_LL cycles, so four entries cover the round trip of a control credit
+through the router.
