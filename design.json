@@ -23,13 +23,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_tp", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {
+      "port": "clk_tp",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_tp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_tp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pb_n", "active": "low", "sync": false},
-    {"port": "rst_ll_n", "active": "low", "sync": false}
+    {
+      "port": "rst_pb_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ll_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "u3a_tb",
@@ -47,13 +67,41 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=header_errors",
+      "+test=crc_errors",
+      "+test=short_dpps",
+      "+test=bursts",
+      "+test=config",
+      "+test=power",
+      "+test=reset_tp",
+      "+test=reset_pb",
+      "+test=reset_ll",
+      "+test=div_sync"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/u3a_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/u3a.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/u3a.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
