@@ -91,7 +91,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": null,
     "sdc": [
       "constraints/u3a.func.sdc"
     ]
