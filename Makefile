@@ -1,0 +1,102 @@
+BUFFER_LANES ?= 16
+BUILD ?= build/u3a
+LIB_DIR ?= build/lib
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+VERILATOR ?= verilator
+SIGNOFF ?= signoff
+
+export BUILD_DIR := $(BUILD)
+export LIB_DIR FLOW_HOME BUFFER_LANES
+export QT_QPA_PLATFORM := offscreen
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+MODELS := $(wildcard tb/models/*.sv)
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
+
+.PHONY: all lint bench synth floorplan pdn place early check-floorplan ci model FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# build folder
+# A clean checkout has no build link, so the folder is made in its place.
+build:
+	@if [ -L build ]; then mkdir -p "$$(readlink build)"; else mkdir -p build; fi
+
+# stage inputs by content
+# Each stage keeps a hash of its inputs beside its checkpoint and rewrites it
+# only when the hash changes, so a touched but unchanged file redoes nothing.
+define inputs
+	@mkdir -p $(@D)
+	@hash=$$( { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -d' ' -f1 ); \
+	  if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $@; fi
+endef
+
+# slow-corner Liberty, unpacked for ABC
+$(LIB_DIR)/.unpacked: | build
+	mkdir -p $(LIB_DIR)
+	for vt in LVT RVT; do \
+	  for group in AO_$${vt}_SS_nldm_211120 INVBUF_$${vt}_SS_nldm_220122 OA_$${vt}_SS_nldm_211120 SIMPLE_$${vt}_SS_nldm_211120; do \
+	    gzip -dc $(PLATFORM)/lib/NLDM/asap7sc7p5t_$$group.lib.gz > $(LIB_DIR)/asap7sc7p5t_$$group.lib; \
+	  done; \
+	  cp $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_SS_nldm_220123.lib $(LIB_DIR)/; \
+	done
+	touch $@
+
+# lint, with the bench's models of the macros and kit cells
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module u3a $(RTL) $(MODELS)
+
+bench:
+	$(SIGNOFF) run signoff/u3a.toml --only lock,design,bench
+
+# synthesis
+$(BUILD)/1_synth.inputs: FORCE | build
+	$(call inputs,design.json $(RTL) flow/synth.tcl,BUFFER_LANES=$(BUFFER_LANES))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs | $(LIB_DIR)/.unpacked
+	$(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+
+synth: $(BUILD)/1_synth.v
+
+# floorplan
+$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v FORCE
+	$(call inputs,$< flow/floorplan.tcl flow/libraries.tcl constraints/u3a.func.sdc)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs | $(LIB_DIR)/.unpacked
+	$(OPENROAD_RUN) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# power grid
+$(BUILD)/3_pdn.inputs: $(BUILD)/2_floorplan.odb FORCE
+	$(call inputs,$< flow/pdn.tcl flow/libraries.tcl)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs | $(LIB_DIR)/.unpacked
+	$(OPENROAD_RUN) -log $(BUILD)/3_pdn.log flow/pdn.tcl
+
+pdn: $(BUILD)/3_pdn.odb
+
+# placement
+$(BUILD)/4_place.inputs: $(BUILD)/3_pdn.odb FORCE
+	$(call inputs,$< flow/place.tcl flow/libraries.tcl constraints/u3a.func.sdc)
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.inputs | $(LIB_DIR)/.unpacked
+	$(OPENROAD_RUN) -log $(BUILD)/4_place.log flow/place.tcl
+
+place: $(BUILD)/4_place.odb
+
+# checks before routing
+early: $(BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/u3a.toml --early $<
+
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD_RUN) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
+
+ci: bench place early check-floorplan
+
+model:
+	bash model/run.sh

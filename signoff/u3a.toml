@@ -1,0 +1,65 @@
+include = "signoff/u3a.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/u3a/1_synth.v"
+odb = "build/u3a/6_final.odb"
+gds = "build/u3a/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/u3a.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/u3a.shift.sdc"]
+
+# functional ports while the chains shift, held to their functional budgets
+[[timing.port]]
+name = "tp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "hub_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.95]
+output_ns = [0.0, 1.95]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tp_n", "rst_pb_n", "rst_ll_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own synchronizer on the free-running CLK_TP branch"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_tp_n", "rst_pb_n", "rst_ll_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the reset pins are held steady while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and clock gates take scan_en from synthesis on, and the chains are stitched after placement"
