@@ -11,7 +11,8 @@ Ports
 -----
 
 All outputs are registered. Every input of a clocked interface is captured
-in a port register before any logic. A transfer on a valid/ready interface
+in a port register before any logic, except ``hub_dn_ready``, which the
+adapter must see in the cycle it answers. A transfer on a valid/ready interface
 happens at a rising clock edge at which both are high.
 
 Clock, reset and test (south edge)

@@ -18,6 +18,7 @@ boundaries in the Units and internal interfaces chapter.
 
    interface
    units
+   hub_link
    link_state
    datapath
    retry_model

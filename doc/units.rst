@@ -458,7 +458,7 @@ u3a_hub_tx (LL)
    * - Port
      - Dir
      - Meaning
-   * - ``clk_ll``, ``ll_reset``
+   * - ``clk_ll``, ``ll_reset``, ``pb_reset``
      - in
      -
    * - ``hub_dn_data[127:0]``, ``hub_dn_valid``, ``hub_dn_ready``,
@@ -501,7 +501,7 @@ u3a_hub_tx (LL)
    * - ``link_error``
      - out
      - One-cycle pulse
-   * - ``status[19:0]``
+   * - ``next_seq[2:0]``, ``oldest_seq[2:0]``, ``hub_credits[2:0]``
      - out
      - HUB_LINK fields ``[2:0]``, ``[6:4]``, ``[10:8]``
    * - ``ev_*``
@@ -554,7 +554,7 @@ u3a_hub_rx (LL)
    * - ``link_error``
      - out
      - 
-   * - ``status[19:0]``
+   * - ``expected_seq[2:0]``, ``held_credits[2:0]``, ``waiting_lrty``
      - out
      - HUB_LINK fields ``[14:12]``, ``[18:16]``, ``[19]``
    * - ``rx_busy``
