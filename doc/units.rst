@@ -78,6 +78,13 @@ above are CLK_TP registers and are used as synchronous resets in every
 domain, and their timing is given in the specification, section Resets.
 In ``scan_mode`` both synchronizer outputs follow the pin.
 
+The CLK_LL units (hub receive and transmit, the link-state engine and the
+configuration unit) take ``ll_reset``, ``pb_reset``, ``buffer_flush`` and
+``quiet`` through one more register on CLK_LL. They decode these signals
+deep into their buffer controls, which a CLK_TP launch would leave one
+CLK_TP period for, and they leave reset one CLK_LL cycle after the
+buffers.
+
 ``quiet`` is high when all four buffer occupancies are 0, both control
 queues are empty, ``cfg_free`` is 4, and none of ``rx_busy``, the busy
 outputs of the decapsulator, encapsulator, transport send and hub receive,
