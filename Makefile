@@ -16,7 +16,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 MODELS := $(wildcard tb/models/*.sv)
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: all lint bench synth floorplan pdn place early check-floorplan ci model FORCE
+.PHONY: all lint bench verify synth floorplan pdn place early check-floorplan ci model FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -51,7 +51,11 @@ lint:
 	$(VERILATOR) --lint-only -Wall --top-module u3a $(RTL) $(MODELS)
 
 bench:
-	$(SIGNOFF) run signoff/u3a.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/u3a.toml -j 6 --only lock,design,bench
+
+# the bench, then the mutants drawn over the RTL
+verify:
+	$(SIGNOFF) run signoff/u3a.toml -j 6 --only lock,design,bench,mutants
 
 # synthesis
 $(BUILD)/1_synth.inputs: FORCE | build
@@ -96,7 +100,7 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD_RUN) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
 
-ci: bench place early check-floorplan
+ci: verify place early check-floorplan
 
 model:
 	bash model/run.sh

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are
+in ps at the slow corner unless a record says otherwise; "ideal" means
+before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decided
+   * - `R01 <R01_first_placement.rst>`_
+     - ``d8b5685``
+     - placement
+     - -660.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - register ``quiet`` and the CLK_LL units' resets on CLK_LL
+   * - `R02 <R02_mutants_first.rst>`_
+     - ``35be8d9``
+     - mutation check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slot descriptors as separate registers; 22 of 30 mutants caught
+   * - `R03 <R03_placement.rst>`_
+     - ``aaf43fd``
+     - placement
+     - +29.0 (CLK_LL)
+     - 0
+     - -4.1 (ideal)
+     - 0
+     - not run
+     - 10,631
+     - ``BUFFER_LANES`` = 16; placed timing met at every clock
