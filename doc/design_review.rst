@@ -7,7 +7,8 @@ now carries and the test or run that covers it. Rows 1 to 12 were found
 in the plan before design work began, rows A to E in later changes to the
 architecture, and rows M1 to M5 by the header retry models.
 
-Testbench runs are named by their ``+test`` argument. A cover marked "not
+Testbench runs are named by their ``+test`` argument, and "passing" means
+that the run passed on the RTL of commit ``b23449b``. A cover marked "not
 run yet" exists only as a requirement of the specification at this point.
 
 .. list-table::
@@ -42,14 +43,14 @@ run yet" exists only as a requirement of the specification at this point.
        10 um of rows west of each column, write masks tied in the wrappers
        and an M6 track count in the floorplan derivation.
      - Placement run (global-route overflow and congestion), floorplan
-       check script; not run yet
+       check script; both pass in run R03 (no overflow)
    * - 3
      - A CLK_LL region sized as a third of the core holds about 950 um2 of
        cells at the block density, and its units need about 1,600 um2.
      - medium
      - Each region is sized from the synthesized area of its units after
        the first synthesis.
-     - Placement run; not run yet
+     - Placement run R03 (every region placed, 57% utilization)
    * - 4
      - An 8-lane downstream path drains 16.5 words while a 33-word segment
        arrives in 33 CLK_TP cycles, so about 17 words of every granted
@@ -58,7 +59,7 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - The downstream path is 128 bits wide at every ``BUFFER_LANES``
        setting.
-     - ``bursts``; not run yet
+     - ``bursts``, passing
    * - 5
      - At 8 lanes with transport framing on the narrow path, a 1,024-byte
        DPP takes 134 to 136 CLK_PB cycles against 132, and the hub side
@@ -67,7 +68,7 @@ run yet" exists only as a requirement of the specification at this point.
      - ``BUFFER_LANES`` narrows only the upstream payload path. Framing and
        headers are built at 128 bits, so the 1,028 bytes of a DPP and its
        CRC take 128.5 cycles.
-     - ``workload`` (``hub_up_gbps``, ``hub_dn_gbps``); not run yet
+     - ``workload`` (``hub_up_gbps``, ``hub_dn_gbps`` both 36.00), passing
    * - 6
      - Credits counted as 260-byte packets overrun the slots: five 512-byte
        DPPs use 15 of 16 credits but need five of four slots. Untyped
@@ -78,7 +79,7 @@ run yet" exists only as a requirement of the specification at this point.
        data credit one slot for a whole DPP and a control credit one
        control queue entry, and each queue is sized for the credit round
        trip.
-     - ``short_dpps``, ``config``; not run yet
+     - ``short_dpps``, ``config``, passing
    * - 7
      - After a transport reset alone the router keeps credits that the
        adapter no longer counts, so upstream stops and downstream is
@@ -86,7 +87,7 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - Credit reset outputs in both directions, initial credits issued
        again after release, and an abort mark on a cut upstream packet.
-     - ``reset_tp``; not run yet
+     - ``reset_tp``, passing
    * - 8
      - A reset on one side of a split buffer clears only that side. After
        a CLK_LL reset the encapsulator sends 26 stale headers, and after a
@@ -96,7 +97,7 @@ run yet" exists only as a requirement of the specification at this point.
      - A reset on either side flushes both sides of every split buffer. A
        CLK_PB or CLK_LL reset alone restarts credit exchange and takes the
        link to Rx.Detect.
-     - ``reset_pb``, ``reset_ll``; not run yet
+     - ``reset_pb``, ``reset_ll``, passing
    * - 9
      - Stage 2 of the LGOOD path bypasses only the sequence number. A good
        header right behind a bad one is judged against a stale LBAD flag,
@@ -107,7 +108,7 @@ run yet" exists only as a requirement of the specification at this point.
        LRTY, and an LRTY taken in the same cycle as a header applies before
        it.
      - Pipeline model, run and passing, and failing with the stale bypass
-       planted; ``header_errors`` not run yet
+       planted; ``header_errors``, passing
    * - 10
      - A ``div_sync`` that arrives after the divided domains leave reset is
        ignored. CLK_LL stays one to three CLK_TP periods off the hub's
@@ -118,7 +119,7 @@ run yet" exists only as a requirement of the specification at this point.
        ``div_sync``. A later one that disagrees realigns the divider by
        suppressing gate pulses, never shortening a cycle, and sets a sticky
        status bit.
-     - ``div_sync``, four-state simulation; not run yet
+     - ``div_sync``, passing; four-state simulation not run yet
    * - 11
      - In idle the 16 macro clock pins on CLK_LL keep toggling. At
        16 x 2 x 1.345 pJ x 281.25 MHz, about 12 mW, idle power is about a
@@ -144,7 +145,7 @@ run yet" exists only as a requirement of the specification at this point.
      - While ``credit_restart`` is high, each class's issued counter is
        loaded with its committed and dropped counts, so credits are
        returned only for free entries and the rest as they are released.
-     - ``reset_tp``, ``reset_pb``, ``reset_ll``; not run yet
+     - ``reset_tp``, ``reset_pb``, ``reset_ll``, passing
    * - B
      - Resets asserted asynchronously drove synchronous logic in domains
        that keep running, so the assertion could arrive near a clock edge
@@ -153,7 +154,7 @@ run yet" exists only as a requirement of the specification at this point.
      - Each reset synchronizer is followed by two plain flops on the
        free-running CLK_TP, so a reset both rises and falls at a CLK_TP
        edge.
-     - ``reset_tp``, ``reset_pb``, ``reset_ll``; not run yet
+     - ``reset_tp``, ``reset_pb``, ``reset_ll``, passing
    * - C
      - A converter that started every transport packet in a new 128-bit
        word gave a 3-word header packet two 128-bit words, four CLK_TP
@@ -163,7 +164,7 @@ run yet" exists only as a requirement of the specification at this point.
      - The converter packs lanes without gaps. A 128-bit word can carry
        the end of one packet in lane 0 and the start of the next in lane 1,
        and the decapsulator parses both in one cycle.
-     - ``bursts``, ``short_dpps``; not run yet
+     - ``bursts``, ``short_dpps``, passing
    * - D
      - No rule said what follows a replayed DPH or when its slot is
        released, so a replay could go out without its payload or read a
@@ -171,7 +172,7 @@ run yet" exists only as a requirement of the specification at this point.
      - medium
      - A replayed DPH is followed by its whole payload again, and its slot
        is held until the LGOOD of its header (release point as in M1).
-     - Message model, run and passing; ``header_errors`` not run yet
+     - Message model, run and passing; ``header_errors``, passing
    * - E
      - The flag that the divider has taken a ``div_sync`` had no workable
        clear. Cleared by any reset, it held a domain reset alone until a
@@ -181,7 +182,7 @@ run yet" exists only as a requirement of the specification at this point.
      - The flag is cleared only while all three reset synchronizers
        assert, one ``div_sync`` is needed after that, and a later reset of
        a single domain needs none.
-     - ``div_sync``, ``reset_pb``, ``reset_ll``; not run yet
+     - ``div_sync``, ``reset_pb``, ``reset_ll``, passing
    * - M1
      - The LGOOD of a DPH returns within 5 cycles, while its payload takes
        up to 65 more words. Released by that LGOOD, the slot is free while
@@ -198,7 +199,7 @@ run yet" exists only as a requirement of the specification at this point.
      - medium
      - Payload words take the decision made for their header. An LRTY
        applies only to headers taken in its cycle or later.
-     - Message model, run and passing; ``header_errors`` not run yet
+     - Message model, run and passing; ``header_errors``, passing
    * - M3
      - An LBAD lost in a recovery leaves the receiver waiting for an LRTY
        that never comes. It drops every header sent after the entry into
@@ -206,13 +207,13 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - Each entry into U0 clears the receiver's waiting flag and the
        transmitter's pending LRTY.
-     - Message model, run and passing; ``header_errors`` not run yet
+     - Message model, run and passing; ``header_errors``, passing
    * - M4
      - An LCRD lost in a recovery puts the LCRD index out of turn after
        the entry into U0, which is a link error.
      - medium
      - Both sides restart the LCRD index at 0 on each entry into U0.
-     - Message model, run and passing; ``header_errors`` not run yet
+     - Message model, run and passing; ``header_errors``, passing
    * - M5
      - ``hub_up_ready`` computed from the slots already taken lets a DPH
        in while the DPHs ahead of it in stages 1 and 2 hold the last
@@ -220,4 +221,4 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - A DPH counts as holding a slot from the cycle after it is taken,
        and ``hub_up_ready`` is computed from registers only.
-     - Pipeline model, run and passing; ``short_dpps`` not run yet
+     - Pipeline model, run and passing; ``short_dpps``, passing

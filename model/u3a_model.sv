@@ -430,6 +430,11 @@ package u3a_model;
     endcase
   endfunction
 
+  // a timed step lasts as many CLK_LL cycles as its register gives, 0 acting as 1
+  function automatic int step_cycles(logic [31:0] value);
+    return value[15:0] == 16'd0 ? 1 : int'(value[15:0]);
+  endfunction
+
   function automatic int power_down_of(int state);
     case (state)
       STATE_RX_DETECT: return 2;
