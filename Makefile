@@ -53,9 +53,9 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/u3a.toml -j 6 --only lock,design,bench
 
-# the bench, then the mutants drawn over the RTL
+# the bench, its coverage and the mutants drawn over the RTL
 verify:
-	$(SIGNOFF) run signoff/u3a.toml -j 6 --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/u3a.toml -j 6 --only lock,design,bench,coverage,mutants
 
 # synthesis
 $(BUILD)/1_synth.inputs: FORCE | build

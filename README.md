@@ -34,6 +34,7 @@ them. Timing before routing is with ideal clocks and is not sign-off.
 | Static IR drop | at most 2% per rail | not measured | |
 | Cells as placed | about 50,000 | 43,333 logic cells at `BUFFER_LANES` = 16 | R03, `aaf43fd` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 17 of 20 | R02, `b23449b` |
+| RTL coverage | 90% of lines and of branches | 96.2% of lines, 95.9% of branches | bench coverage, `b2ddcf3` |
 
 ## Status
 
@@ -46,7 +47,7 @@ before the clock tree.
 Open, and listed in `signoff/pending`: the mutation bar (22 of 30 over
 all modules against 26). Not yet built: scan stitching, clock trees,
 routing, GDS, the whole sign-off run and the project's own sign-off
-scripts, coverage, and the RTL freeze. The design is not signed off.
+scripts, and the RTL freeze. The design is not signed off.
 
 ## Building and testing
 
@@ -54,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/u3a.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
