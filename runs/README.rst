@@ -48,3 +48,13 @@ before the clock tree.
      - not run
      - 10,631
      - ``BUFFER_LANES`` = 16; placed timing met at every clock
+   * - `R04 <R04_mutants_sharper.rst>`_
+     - ``46cfca9``
+     - mutation check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sharper bench checks: 25 of 30 and 19 of 20 caught; bar missed by one

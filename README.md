@@ -33,7 +33,7 @@ them. Timing before routing is with ideal clocks and is not sign-off.
 | Starting utilization | 54% | 53.6% at the floorplan, 57% placed | R03, `aaf43fd` |
 | Static IR drop | at most 2% per rail | not measured | |
 | Cells as placed | about 50,000 | 43,333 logic cells at `BUFFER_LANES` = 16 | R03, `aaf43fd` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 17 of 20 | R02, `b23449b` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | R04, `46cfca9` |
 | RTL coverage | 90% of lines and of branches | 96.2% of lines, 95.9% of branches | bench coverage, `b2ddcf3` |
 
 ## Status
@@ -44,8 +44,9 @@ self-checking testbench (all twelve runs pass), the constraints of both
 modes, and the flow through placement with timing met at the slow corner
 before the clock tree.
 
-Open, and listed in `signoff/pending`: the mutation bar (22 of 30 over
-all modules against 26). Not yet built: scan stitching, clock trees,
+Open, and listed in `signoff/pending`: the mutation bar over all modules
+(25 of 30 against 26; the five survivors change no port behaviour, run
+R04). Not yet built: scan stitching, clock trees,
 routing, GDS, the whole sign-off run and the project's own sign-off
 scripts, and the RTL freeze. The design is not signed off.
 
