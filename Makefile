@@ -104,3 +104,6 @@ ci: verify place early check-floorplan
 
 model:
 	bash model/run.sh
+
+# stages after placement and the project's own sign-off checks
+include flow/post_place.mk

@@ -374,3 +374,87 @@ The control queues hold four entries of configuration requests and
 link-state changes. The configuration unit serves one request in a few
 CLK_LL cycles, so four entries cover the round trip of a control credit
 through the router.
+
+Floorplan
+---------
+
+The core is sized from the synthesized area at 54% utilization with an
+aspect of 1.6 to 1. At ``BUFFER_LANES`` = 16, synthesis gives 6,962 um2
+of cells and the 16 macros take 3,064 um2 (eight 128x64 macros of 8.36 by
+33.6 um and eight 32x46 macros of 6.08 by 16.8 um), so the core needs
+18,500 um2: 172.8 by 108.0 um on the row and track grid, in a die of
+177.12 by 112.32 um.
+
+.. list-table:: Synthesized area by unit
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Area (um2)
+   * - Decapsulator
+     - CLK_PB
+     - 1,990
+   * - Encapsulator
+     - CLK_PB
+     - 1,540
+   * - Configuration
+     - CLK_LL
+     - 1,187
+   * - Hub transmit
+     - CLK_LL
+     - 613
+   * - Transport receive
+     - CLK_TP
+     - 453
+   * - Hub receive
+     - CLK_LL
+     - 402
+   * - Buffer and queue control
+     - split
+     - 572
+   * - Transport send
+     - CLK_TP
+     - 105
+   * - Link-state engine
+     - CLK_LL
+     - 72
+
+Every macro pin is on the west edge on M4, and a macro obstructs M1 to M4,
+so only M5 crosses a macro north to south and only M6 east to west. The
+macros therefore stand in two rows against the core edges and never as a
+wall across the core. The downstream macros (written on CLK_PB, read on
+CLK_LL) are in one row against the north edge and the upstream macros in
+one row against the south edge. Each row has four 128x64 macros in pair
+order and two columns of two stacked 32x46 macros, all in R0 with their
+pins to the west, and each column keeps a 10.8 um channel of rows on its
+west side for pin escape, the macro interface registers and hold buffers.
+The south row leaves a 21.6 um gap at the middle of the edge for the
+clock unit and the south pins.
+
+Each row is 33.6 um tall, so the middle 38.6 um (38% of the core height)
+is free of macros across the whole width and carries most of the logic
+and the east to west routing. Over a macro row, 33.6 um gives 525 M6
+tracks at the 64 nm pitch. The M6 power straps (two of 0.288 um every
+5.4 um) take about 15% of them, which leaves about 445 tracks per row for
+nets that cross the row east to west. Global routing of the placed block
+uses 25% of the M6 resource with no overflow on any layer.
+
+The transport ports are on the west edge (receive in the north half, send
+in the south half), the hub ports on the east edge (downstream in the
+north half, upstream in the south half, the sideband between them), and
+the clock, divider sync, reset and scan pins at the middle of the south
+edge. Pins are placed by query into these sections, and the timing-driven
+placer then puts each unit near its pins and macros: the decapsulator in
+the north part of the middle band beside the downstream row, the
+encapsulator in the south part, and the CLK_LL units toward the east
+edge. No region is fenced, because the placed density of 57% leaves room
+and the crossings between units need the freedom.
+
+Power
+-----
+
+The grid has M1 and M2 rails under the rows, a mesh of M5 straps (0.12 um
+every 5.4 um) and M6 straps (0.288 um every 5.4 um), and M7 straps
+(0.544 um every 10.8 um) that are the block's supply pins. Each macro
+joins the grid from its M4 supply pins to the M5 straps that cross it.
+Routing, signal and supply, stays on M1 to M7.
