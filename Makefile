@@ -106,4 +106,4 @@ model:
 	bash model/run.sh
 
 # stages after placement and the project's own sign-off checks
--include flow/post_place.mk
+include flow/post_place.mk

@@ -58,3 +58,13 @@ before the clock tree.
      - 
      - 
      - sharper bench checks: 25 of 30 and 19 of 20 caught; bar missed by one
+   * - `R05 <R05_scan_cts_grt.rst>`_
+     - ``aaf43fd``
+     - global route
+     - +1.6 (CLK_PB)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - not run
+     - not recorded
+     - common tree latency near 290 ps, 78 ps shared spread; ready to route

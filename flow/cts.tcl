@@ -1,0 +1,460 @@
+source [file dirname [info script]]/timing.tcl
+
+load_design $build/5_scan.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc loads {net} {
+  return [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} { set iterm } else continue}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# clock root
+# From clk_tp the walk follows the multiplexer's gates to the first net with
+# several loads. Its loads are the free-running buffer and the three root
+# gates. The scan_clk side of the multiplexer joins the same cells.
+set root_cells {}
+set net [[$block findBTerm clk_tp] getNet]
+while {[llength [loads $net]] == 1} {
+  set inst [[lindex [loads $net] 0] getInst]
+  lappend root_cells $inst
+  set net [output_net $inst]
+}
+set root_net $net
+set branch_cells [lmap iterm [loads $root_net] {$iterm getInst}]
+if {[llength $branch_cells] != 4} {
+  error "cts: the clock root [$root_net getName] has [llength $branch_cells] loads, not the four branches"
+}
+set net [[$block findBTerm scan_clk] getNet]
+while {[llength [loads $net]] == 1} {
+  set inst [[lindex [loads $net] 0] getInst]
+  if {$inst in $root_cells} break
+  lappend root_cells $inst
+  set net [output_net $inst]
+}
+
+# root at the middle of the south edge
+# The multiplexer takes the first row and the branches the second, side by
+# side, so that the four trees start from one point.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+foreach cells [list $root_cells $branch_cells] row {0 1} {
+  set width [tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
+  set x [expr {$middle - $width / 2}]
+  set y [expr {[$core yMin] + $row * $row_height}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
+# The root cells' delay is part of every branch's latency, so they are taken
+# in SLVT like the trees, and the branch cells are sized to drive the trees'
+# root buffers.
+foreach inst $root_cells {
+  regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL name
+  $inst swapMaster [[ord::get_db] findMaster $name]
+}
+foreach inst $branch_cells {
+  set name [expr {[is_gate $inst] ? "ICGx5_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+  $inst swapMaster [[ord::get_db] findMaster $name]
+}
+detailed_placement
+foreach inst [concat $root_cells $branch_cells] {
+  $inst setPlacementStatus FIRM
+}
+
+# macro clock pins off the tree
+# The register files take their clock pins back after the trees are built,
+# through trunks of their own that are timed for the macros' hold margin.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# trees
+# The tree builder balances each clock's gated branches against its
+# registers, but takes the CLK_PB and CLK_LL root gates for gates of CLK_TP
+# and delays them by the depth of the CLK_TP tree. Whatever it puts between
+# the multiplexer and the four branch cells is taken out again, since the
+# branches are balanced at their roots below.
+estimate_parasitics -placement
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $tree_cells
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_cells \
+  -sink_clustering_enable
+
+set stripped 0
+set upstream {}
+foreach inst $branch_cells {
+  set pin [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  set net [$pin getNet]
+  while {$net ne $root_net} {
+    set source [[driver_pin $net] getInst]
+    if {![is_buffer $source]} {
+      error "cts: [$inst getName] is fed through [$source getName]"
+    }
+    if {$source ni $upstream} {
+      lappend upstream $source
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  $pin disconnect
+  $pin connect $root_net
+}
+set growing 1
+while {$growing} {
+  set growing 0
+  foreach inst $upstream {
+    set net [output_net $inst]
+    if {[llength [loads $net]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set upstream [lsearch -all -inline -not -exact $upstream $inst]
+    incr stripped
+    set growing 1
+  }
+}
+puts "cts: $stripped buffers taken out ahead of the branch cells"
+detailed_placement
+
+# timing with the tree
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc constraints/u3a.func.sdc
+estimate_parasitics -placement
+
+proc arrival {pin} {
+  set times [dict values [lindex [dict values [clock_arrivals $pin]] 0]]
+  if {![llength $times]} {
+    error "cts: no clock reaches [sta::get_full_name $pin]"
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+proc db_arrival {iterm} {
+  return [arrival [sta_pin $iterm]]
+}
+
+# register clock pins below a net, through buffers and gates
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_gate $inst] || [is_buffer $inst]} {
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend pins {*}[register_pins $out]
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {iterms} {
+  return [mean [lmap iterm $iterms {db_arrival $iterm}]]
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  global dbu
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+set balance_cell BUFx4_ASAP7_75t_SL
+
+# a buffer between a net and some of its loads
+proc add_buffer {iterms net name point} {
+  global balance_cell
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] $name]
+  set wire [odb::dbNet_create $block $name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# branch latencies
+# The branches are brought to the latest one's mean by buffers at their
+# roots, where they all start from one point.
+set roots [dict create]
+foreach inst $branch_cells {
+  dict set roots [$inst getName] [output_net $inst]
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach iterm [loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Balance buffers of an earlier pass are taken out first, so that the target
+# is the latest branch's own latency and never an earlier overshoot.
+proc balance_branches {} {
+  global roots block balance_buffers
+  foreach inst [$block getInsts] {
+    if {[string match clock_balance_* [$inst getName]]} {
+      remove_buffer $inst
+    }
+  }
+  estimate_parasitics -placement
+  set latencies [dict map {name net} $roots {mean_arrival [register_pins $net]}]
+  set common [tcl::mathfunc::max {*}[dict values $latencies]]
+  dict for {name net} $roots {
+    set inst [$block findInst $name]
+    set latency [dict get $latencies $name]
+    set added {}
+    while {$common - $latency > 10.0 && [llength $added] < 12} {
+      set count [expr {max(1, int(($common - $latency) / 30.0))}]
+      for {set step 0} {$step < $count} {incr step} {
+        lappend added [add_buffer [loads $net] $net "clock_balance_$balance_buffers" [$inst getLocation]]
+        incr balance_buffers
+      }
+      estimate_parasitics -placement
+      set latency [mean_arrival [register_pins $net]]
+    }
+    if {[llength $added] && $latency - $common > 10.0} {
+      remove_buffer [lindex $added end]
+      estimate_parasitics -placement
+      set latency [mean_arrival [register_pins $net]]
+    }
+    dict set latencies $name $latency
+  }
+  set count [llength [lmap inst [$block getInsts] {
+    if {[string match clock_balance_* [$inst getName]]} { set inst } else continue
+  }]]
+  puts [format "cts: common latency %.1f ps, %d balance buffers" $common $count]
+  dict for {name latency} $latencies {
+    puts [format "cts:   %-40s %6.1f ps" $name $latency]
+  }
+  return $common
+}
+set balance_buffers 0
+set common [balance_branches]
+
+# register file clock pins
+# The register files of one buffer share a macro gate on their CLK_LL side and
+# sit side by side, so each buffer's pins are served as one group from each
+# side. A group's gate or hub stands at the middle of the group and drives
+# one buffer a pin. The pins are to arrive about 40 ps ahead of the common
+# latency, for the macros' hold time.
+set macro_lead 40.0
+set hub_cell BUFx12_ASAP7_75t_SL
+set pin_cell BUFx4_ASAP7_75t_SL
+set delay_cell BUFx4_ASAP7_75t_SL
+
+proc add_instance {master name point} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc connect_new {iterm name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $iterm connect $net
+  return $net
+}
+
+set gate_of [dict create]
+foreach entry $macro_pins {
+  lassign $entry iterm net_name
+  set source [[driver_pin [$block findNet $net_name]] getInst]
+  if {[is_gate $source] && $source ni $branch_cells} {
+    dict set gate_of [[$iterm getInst] getName] $source
+  }
+}
+
+set groups [dict create]
+foreach entry $macro_pins {
+  lassign $entry iterm net_name
+  set macro [[$iterm getInst] getName]
+  set key [expr {[dict exists $gate_of $macro] ? [[dict get $gate_of $macro] getName] : $macro}]
+  dict lappend groups [list $key $net_name] $iterm
+}
+
+set units {}
+set index 0
+dict for {key iterms} $groups {
+  lassign $key group_name net_name
+  set points [lmap iterm $iterms {location $iterm}]
+  set middle_point [list [expr {round([mean [lmap point $points {lindex $point 0}]])}] \
+    [expr {round([mean [lmap point $points {lindex $point 1}]])}]]
+  set net [$block findNet $net_name]
+  set source [[driver_pin $net] getInst]
+  set hub [add_instance $hub_cell "clock_hub_$index" $middle_point]
+  if {[is_gate $source] && $source ni $branch_cells} {
+    $source setLocation {*}$middle_point
+    $source setPlacementStatus PLACED
+    set root [[$source findITerm CLK] getNet]
+    while {[[driver_pin $root] getInst] ni $branch_cells} {
+      set root [[[[driver_pin $root] getInst] findITerm A] getNet]
+    }
+    set load [$source findITerm CLK]
+    [$hub findITerm A] connect $net
+  } else {
+    set root $net
+    set load [$hub findITerm A]
+  }
+  set fanout [connect_new [$hub findITerm Y] "clock_hub_$index"]
+  foreach iterm $iterms {
+    set buffer [add_instance $pin_cell "clock_pin_$index" [location $iterm]]
+    [$buffer findITerm A] connect $fanout
+    $iterm connect [connect_new [$buffer findITerm Y] "clock_pin_$index"]
+    incr index
+  }
+  lappend units [list $load $iterms $root]
+}
+
+# A group's clock runs from its branch root through a trunk of strong
+# buffers about 60 um apart, and then through delay buffers next to the
+# group, whose number is set until the pins arrive on target. The trunks
+# leave the register trees unloaded but for one input at each root.
+set spine_cell BUFx12_ASAP7_75t_SL
+set spine_pitch 60.0
+
+proc build_trunk {index count} {
+  global units delay_cell spine_cell spine_pitch
+  lassign [lindex $units $index] load sinks root
+  set block [ord::get_db_block]
+  set prefix "clock_trunk_${index}_"
+  foreach inst [$block getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+      set net [output_net $inst]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {[$load getNet] ne "NULL"} {
+    $load disconnect
+  }
+  set start [location [driver_pin $root]]
+  set end [location $load]
+  set spine [expr {max(1, int(ceil([distance $start $end] / $spine_pitch)))}]
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set net $root
+  for {set step 0} {$step < $spine + $count} {incr step} {
+    set share [expr {min(1.0, double($step) / $spine)}]
+    set point [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    set master [expr {$step < $spine ? $spine_cell : $delay_cell}]
+    set inst [add_instance $master "$prefix$step" $point]
+    [$inst findITerm A] connect $net
+    set net [connect_new [$inst findITerm Y] "$prefix$step"]
+  }
+  $load connect $net
+}
+
+proc settle_trunks {target} {
+  global units lengths
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set report {}
+    for {set index 0} {$index < [llength $units]} {incr index} {
+      set error [expr {[mean_arrival [lindex $units $index 1]] - $target}]
+      lappend report [format %.0f $error]
+      set count [dict get $lengths $index]
+      set length [expr {max(0, $count + int(round(-$error / 25.0)))}]
+      if {abs($error) > 10.0 && $length != $count} {
+        dict set lengths $index $length
+        build_trunk $index $length
+        incr changed
+      }
+    }
+    puts "cts: trunk round $round, errors $report ps, changed $changed"
+    if {!$changed} break
+  }
+}
+
+# New cells stay where they are put until the trunks are settled, and are
+# legalized once at the end.
+set lengths [dict create]
+for {set index 0} {$index < [llength $units]} {incr index} {
+  dict set lengths $index 0
+  build_trunk $index 0
+}
+settle_trunks [expr {$common - $macro_lead}]
+set common [balance_branches]
+settle_trunks [expr {$common - $macro_lead}]
+detailed_placement
+estimate_parasitics -placement
+
+# reports
+set report [open $build/6_1_cts.rpt w]
+puts $report "clock latency at $corners with the tree, ps"
+set sinks [clock_sinks]
+clock_table $sinks $report
+set balance [llength [lmap inst [$block getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} { set inst } else continue
+}]]
+puts $report "\nbuffers: $stripped taken out at the root, $balance at the branch roots"
+puts $report "trunk delay buffers by group: [dict values $lengths]"
+
+# slew and load of the new clock cells
+repair_design
+detailed_placement
+check_placement
+close $report
+write_db $build/6_1_cts.odb

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/timing.tcl
+
+load_design $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/u3a.func.sdc
+
+# layers
+# M2 and M3 carry the pin access of the dense rows and lose more of their
+# tracks to it than the upper layers. M4 carries the register files' pins and
+# the macro channels. M6 is the only layer that crosses the macro rows east
+# to west and keeps its full capacity.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
+global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion.rpt -verbose
+write_guides $build/7_grt.guide
+
+# antennas
+# The technology has no antenna rules, so the check stands here to show that
+# nothing needs a diode.
+check_antennas -report_file $build/7_grt_antenna.rpt
+
+# setup with global-route parasitics
+estimate_parasitics -global_routing
+set report [open $build/7_grt.rpt w]
+puts $report "slack at $corners with global-route parasitics, before repair"
+slack_table $report
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/7_grt_congestion_after.rpt
+write_guides $build/7_grt.guide
+estimate_parasitics -global_routing
+puts $report "\nafter repair"
+slack_table $report
+close $report
+
+write_db $build/7_grt.odb

@@ -1,0 +1,87 @@
+SPEF_DIR ?= build/signoff/u3a/parasitics
+FINAL ?= 9_final
+TIMING := flow/timing.tcl constraints/u3a.func.sdc
+
+.PHONY: scan cts grt route finish eco check-clocks check-slvt check-utilization \
+  scan-shift four-state idle-power post-place-checks
+
+# scan chains
+$(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
+	$(call inputs,$< flow/scan.tcl flow/libraries.tcl)
+
+$(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
+	$(OPENROAD_RUN) -log $(BUILD)/5_scan.log flow/scan.tcl
+
+scan: $(BUILD)/5_scan.odb
+
+# clock trees, then setup at the slow corner and hold at the fast one, each
+# in a session of its own
+$(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
+	$(call inputs,$< flow/cts.tcl flow/repair.tcl $(TIMING))
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
+	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/6_1_cts.log flow/cts.tcl
+	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_2_cts_setup.odb $(OPENROAD_RUN) -log $(BUILD)/6_2_cts_setup.log flow/repair.tcl
+	CORNERS=ff INPUT=6_2_cts_setup.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
+
+cts: $(BUILD)/6_cts.odb
+
+# global route
+$(BUILD)/7_grt.inputs: $(BUILD)/6_cts.odb FORCE
+	$(call inputs,$< flow/grt.tcl $(TIMING))
+
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.inputs
+	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/grt.tcl
+
+grt: $(BUILD)/7_grt.odb
+
+# detailed route
+$(BUILD)/8_route.inputs: $(BUILD)/7_grt.odb FORCE
+	$(call inputs,$< $(BUILD)/7_grt.guide flow/drt.tcl)
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.inputs
+	$(OPENROAD_RUN) -log $(BUILD)/8_route.log flow/drt.tcl
+
+route: $(BUILD)/8_route.odb
+
+# fill, views and parasitics
+$(BUILD)/9_final.inputs: $(BUILD)/8_route.odb FORCE
+	$(call inputs,$< flow/finish.tcl)
+
+$(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
+	$(OPENROAD_RUN) -log $(BUILD)/9_final.log flow/finish.tcl
+
+finish: $(BUILD)/9_final.odb
+
+# scripted ECO on the routed block, from sign-off's parasitics of 9_final
+$(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
+	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) flow/eco.tcl flow/finish.tcl $(TIMING))
+
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
+	CORNERS=ff INPUT=9_final.odb OUTPUT=10_1_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_hold.log flow/eco.tcl
+	INPUT=10_1_eco_hold.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
+
+eco: $(BUILD)/10_eco.odb
+
+# checks of the targets that sign-off does not measure, on $(FINAL)
+check-clocks: $(BUILD)/$(FINAL).odb
+	CORNERS=ss DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.ss.log flow/check_clocks.tcl
+	CORNERS=ff DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.ff.log flow/check_clocks.tcl
+
+check-slvt: $(BUILD)/$(FINAL).odb
+	DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_slvt.log flow/check_slvt.tcl
+
+check-utilization: $(BUILD)/$(FINAL).odb
+	DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_utilization.log flow/check_utilization.tcl
+
+scan-shift: $(BUILD)/$(FINAL).odb
+	bash tests/scan_shift.sh $(BUILD)/$(FINAL).v $(BUILD)/5_scan.chains
+
+four-state:
+	bash tests/four_state.sh
+
+idle-power: $(BUILD)/$(FINAL).odb
+	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
+
+post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
