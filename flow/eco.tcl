@@ -25,6 +25,7 @@ slack_table $report
 # Cells that stand before the repair are locked, so that only new and
 # resized cells move in legalization.
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -71,14 +72,10 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
 
 puts $report "\nafter the ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
 puts $report "router violations: [detailed_route_num_drvs]"
-estimate_parasitics -placement
-puts $report "slack with estimated parasitics on the changed nets"
-slack_table $report
 close $report
 
 global_connect

@@ -19,13 +19,10 @@ global_connect
 check_placement
 
 # final checks
-set report [open $build/$output.rpt w]
 check_antennas -report_file $build/${output}_antenna.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-puts $report "router violations: [detailed_route_num_drvs]"
-close $report
 
 # database, DEF and netlist
 write_db $build/$output.odb

@@ -11,21 +11,17 @@ set corner [lindex $corners 0]
 load_design $build/$::env(INPUT)
 set ::clock_tree_built 1
 read_sdc constraints/u3a.func.sdc
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 puts $report "before repair at $corner"
 slack_table $report
 set cells [llength [[ord::get_db_block] getInsts]]
 
+# The kit's delay cells take less area than buffer chains for the macro
+# inputs' 50 ps of hold.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 if {$corner eq "ff"} {
-  # The kit's delay cells take less area than buffer chains for the macro
-  # inputs' 50 ps of hold.
-  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 } else {
   repair_design
@@ -37,8 +33,11 @@ if {$corner eq "ff"} {
 }
 detailed_placement
 check_placement
+estimate_parasitics -placement
 
 puts $report "\nafter repair at $corner, [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
 slack_table $report
+puts $report "\nclock latency at $corner, ps"
+clock_table [clock_sinks] $report
 close $report
 write_db $build/$::env(OUTPUT)

@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: tests/four_state.sh [RTL_DIR]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

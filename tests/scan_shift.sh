@@ -1,11 +1,10 @@
 #!/bin/bash
-# usage: tests/scan_shift.sh NETLIST CHAINS
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-netlist=$(realpath "$1")
-chains=$(realpath "$2")
+netlist=$(realpath "${1:?usage: tests/scan_shift.sh NETLIST CHAINS}")
+chains=$(realpath "${2:?usage: tests/scan_shift.sh NETLIST CHAINS}")
 work=build/scan_shift
 mkdir -p $work
 libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
