@@ -116,8 +116,11 @@ reason: credits bound the packets in flight but not their rate.
 
 Upstream, ``BUFFER_LANES`` sets the bytes per CLK_PB cycle of the payload
 path in the encapsulator (slot reads, CRC-32 and realignment). At 8 lanes
-the 1,028 bytes of a 1,024-byte DPP stream take 128.5 CLK_PB cycles, within
-the 132 CLK_PB cycles in which the hub delivers its 66 words. Headers and
+the 1,028 bytes of a 1,024-byte DPP stream take 128.5 CLK_PB cycles, and
+the encapsulator as built sends such a DPP every 130 cycles in unit-level
+simulation, within the 132 CLK_PB cycles in which the hub delivers its 66
+words. The block uses 16 lanes (83 cycles), the setting nearest the
+planned cell count. Headers and
 transport framing are built at 128 bits at every setting. Segments start
 at stream offsets that are multiples of 256, so the upstream realignment is
 a fixed shift of four bytes behind the transport header.
