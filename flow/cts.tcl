@@ -212,11 +212,13 @@ proc distance {a b} {
 set balance_cell BUFx4_ASAP7_75t_SL
 
 # a buffer between a net and some of its loads
+# New nets take their cell's name with _net, since a gate-level simulator
+# refuses a net and an instance of one name.
 proc add_buffer {iterms net name point} {
   global balance_cell
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] $name]
-  set wire [odb::dbNet_create $block $name]
+  set wire [odb::dbNet_create $block ${name}_net]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $wire
@@ -310,7 +312,7 @@ proc add_instance {master name point} {
 }
 
 proc connect_new {iterm name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $iterm connect $net
   return $net
 }

@@ -17,17 +17,18 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Figures name the run in [runs/](runs/README.rst) and the commit that made
-them. Timing before routing is with ideal clocks and is not sign-off.
+them. Timing before routing rests on estimated parasitics (R03 also on
+ideal clocks) and is not sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, `b23449b` |
 | Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, `b23449b` |
 | LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, `b23449b` |
-| Setup, SS corner | slack at least 0 | +201 / +170 / +29 ps (CLK_TP / CLK_PB / CLK_LL), placed, ideal clocks | R03, `aaf43fd` |
-| Hold, FF corner | slack at least 0 | not measured (-4.1 ps at SS with ideal clocks) | R03, `aaf43fd` |
-| Skew at crossing registers and macro pins | at most 80 ps | not measured (no clock tree yet) | |
-| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | not measured | |
+| Setup, SS corner | slack at least 0 | +80.0 / +1.6 / +4.9 ps (CLK_TP / CLK_PB / CLK_LL) at global route | R05, `aaf43fd` |
+| Hold, FF corner | slack at least 0 | +5.0 ps after repair with the tree, estimated | R05, `aaf43fd` |
+| Skew at crossing registers and macro pins | at most 80 ps | 78.3 ps at SS before routing, estimated | R05, `aaf43fd` |
+| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 300 / 305 / 317 ps at SS before routing, estimated | R05, `aaf43fd` |
 | Idle power against the workload | at most 15% | not measured | |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R03, `aaf43fd` |
 | Starting utilization | 54% | 53.6% at the floorplan, 57% placed | R03, `aaf43fd` |
@@ -40,15 +41,22 @@ them. Timing before routing is with ideal clocks and is not sign-off.
 
 Closed: the specification and review table, the two Murphi models of the
 header retry protocol (`make model`), the RTL of every unit, the
-self-checking testbench (all twelve runs pass), the constraints of both
-modes, and the flow through placement with timing met at the slow corner
-before the clock tree.
+self-checking testbench (all twelve runs pass, 96.2% line and 95.9%
+branch coverage), the constraints of both modes, and the flow through
+placement with timing met at the slow corner before the clock tree (R03).
+After placement the scan chains are stitched, the three clock trees are
+built to a common latency near 290 ps with 78 ps of spread across the
+crossing registers and macro pins, and global routing ends with no
+overflow and setup and hold met (R05, estimated parasitics). The
+four-state simulation (`make four-state`) passes on the RTL.
 
-Open, and listed in `signoff/pending`: the mutation bar over all modules
-(25 of 30 against 26; the five survivors change no port behaviour, run
-R04). Not yet built: scan stitching, clock trees,
-routing, GDS, the whole sign-off run and the project's own sign-off
-scripts, and the RTL freeze. The design is not signed off.
+Open: the mutation bar over all modules (25 of 30 against 26, the five
+survivors change no port behaviour, R04), listed in `signoff/pending`.
+Detailed routing of the full block was started from R05 and has not yet
+finished, so there is no GDS, no whole sign-off run and no measurement of
+routed timing, skew, IR drop, idle power, DRC or LVS. The RTL is not
+frozen and the die outline (177.12 by 112.32 um from the current
+floorplan) is not yet fixed. The design is not signed off.
 
 ## Building and testing
 
