@@ -8,9 +8,8 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set database $::env(DATABASE)
 
-load_design $build/$database.odb
 set ::clock_tree_built 1
-read_sdc constraints/u3a.func.sdc
+load_design $build/$database.odb
 read_spef $build/$database.$corner.spef
 
 # the specification's limits, in ps

@@ -11,9 +11,8 @@ if {![file exists $spef]} {
   error "eco: $spef is missing, so sign-off has not extracted this layout"
 }
 
-load_design $build/$::env(INPUT)
 set ::clock_tree_built 1
-read_sdc constraints/u3a.func.sdc
+load_design $build/$::env(INPUT)
 read_spef $spef
 
 set block [ord::get_db_block]

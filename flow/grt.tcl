@@ -1,8 +1,7 @@
 source [file dirname [info script]]/timing.tcl
 
-load_design $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/u3a.func.sdc
+load_design $build/6_cts.odb
 
 # layers
 # M2 and M3 carry the pin access of the dense rows and lose more of their

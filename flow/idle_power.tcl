@@ -83,9 +83,8 @@ foreach run {workload idle} {
 }
 
 # cell power of both windows
-load_design $build/$database.odb
 set ::clock_tree_built 1
-read_sdc constraints/u3a.func.sdc
+load_design $build/$database.odb
 read_spef $build/$database.tt.spef
 
 proc total_power {activity} {

@@ -8,9 +8,8 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-load_design $build/$::env(INPUT)
 set ::clock_tree_built 1
-read_sdc constraints/u3a.func.sdc
+load_design $build/$::env(INPUT)
 estimate_parasitics -placement
 
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/u3a/1_synth.v"
-odb = "build/u3a/6_final.odb"
-gds = "build/u3a/6_final.gds"
+odb = "build/u3a/9_final.odb"
+gds = "build/u3a/9_final.gds"
 
 [[mode]]
 name = "func"
