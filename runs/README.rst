@@ -68,3 +68,13 @@ before the clock tree.
      - not run
      - not recorded
      - common tree latency near 290 ps, 78 ps shared spread; ready to route
+   * - `R06 <R06_gatesim_synth.rst>`_
+     - ``54e7c15``
+     - gate simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every bench run passes on the synthesized netlist
