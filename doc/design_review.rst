@@ -29,8 +29,9 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - Macro clock pins are placed about 40 ps early against the registers
        that drive them, inside the 80 ps skew budget.
-     - Clock tree run (FF hold and hold-buffer count at macro pins), skew
-       script; not run yet
+     - Clock tree run R05 (macro pins 20 ps early on average, 1,593 hold
+       buffers in all, hold met at FF before routing); skew script on the
+       routed block not run yet
    * - 2
      - Columns of one 128x64 over one 32x46 macro (50.4 um) fill 101 of
        102 um of core height. No row crosses the macro band, and only M6
@@ -136,7 +137,9 @@ run yet" exists only as a requirement of the specification at this point.
      - All three trees are built to one common latency of at most 350 ps
        at crossing registers and macro pins. The 420 ps limit is a ceiling
        only.
-     - Skew script, clock tree run; not run yet
+     - Clock tree run R05 (common latency near 290 ps, 78.3 ps of spread
+       at crossing registers and macro pins before routing); skew script
+       on the routed block not run yet
    * - A
      - A CLK_TP reset issued the full initial credits again while header
        entries, slots and queue entries were still occupied, so the router
