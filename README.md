@@ -68,9 +68,8 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `61d121b` took 22 minutes on 6 threads (1,335 s for
-`make ci`)
-while other runs shared the machine.
+check. A clean checkout of `61d121b` took 22 minutes on 6 threads (1,335 s
+for `make ci`) while other runs shared the machine.
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make model` (the Murphi models, outside CI).
