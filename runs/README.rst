@@ -78,3 +78,13 @@ before the clock tree.
      - 
      - 
      - every bench run passes on the synthesized netlist
+   * - `R07 <R07_detailed_route.rst>`_
+     - ``aaf43fd``
+     - detailed route
+     - not timed
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - the full block routes clean; finish and sign-off come next
