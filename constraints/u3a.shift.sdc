@@ -23,6 +23,10 @@ set_timing_derate -late -net_delay 1.05
 # The register files have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+# Their hold and setup checks (50 ps hold in the view) take the same 10%,
+# so a macro input needs 55 ps of hold.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_*]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,4 +1,5 @@
-set_thread_count 6
+# Detailed routing is most of the run and has the machine to itself.
+set_thread_count 12
 
 read_db $::env(BUILD_DIR)/7_grt.odb
 set build $::env(BUILD_DIR)

@@ -2,8 +2,8 @@ SPEF_DIR ?= build/signoff/u3a/parasitics
 FINAL ?= 9_final
 TIMING := flow/timing.tcl constraints/u3a.func.sdc
 
-.PHONY: scan cts grt route finish eco check-clocks check-slvt check-utilization \
-  scan-shift four-state idle-power post-place-checks
+.PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
+  check-utilization scan-shift four-state idle-power post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -15,14 +15,20 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 scan: $(BUILD)/5_scan.odb
 
 # clock trees, then setup at the slow corner and hold at the fast one, each
-# in a session of its own
+# in a session of its own. The last session repairs hold on the chains: the
+# functional clocks with scan_en at 1 time each scan input from its neighbour
+# in the chain. The shift mode's own constraints would leave the registers
+# behind the root gates unclocked here, since OpenSTA passes no edge through
+# a clock gate whose test enable is held at 1; below the root multiplexer the
+# trees are the same in both modes, and each chain stays in one domain.
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
 	$(call inputs,$< flow/cts.tcl flow/repair.tcl $(TIMING))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/6_1_cts.log flow/cts.tcl
 	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_2_cts_setup.odb $(OPENROAD_RUN) -log $(BUILD)/6_2_cts_setup.log flow/repair.tcl
-	CORNERS=ff INPUT=6_2_cts_setup.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
+	CORNERS=ff INPUT=6_2_cts_setup.odb OUTPUT=6_3_cts_hold.odb $(OPENROAD_RUN) -log $(BUILD)/6_3_cts_hold.log flow/repair.tcl
+	CORNERS=ff SCAN_EN=1 INPUT=6_3_cts_hold.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
 
 cts: $(BUILD)/6_cts.odb
 
@@ -67,6 +73,7 @@ eco: $(BUILD)/10_eco.odb
 # checks of the targets that sign-off does not measure, on $(FINAL)
 check-clocks: $(BUILD)/$(FINAL).odb
 	CORNERS=ss DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.ss.log flow/check_clocks.tcl
+	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.tt.log flow/check_clocks.tcl
 	CORNERS=ff DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.ff.log flow/check_clocks.tcl
 
 check-slvt: $(BUILD)/$(FINAL).odb
@@ -85,3 +92,27 @@ idle-power: $(BUILD)/$(FINAL).odb
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
 
 post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
+
+# hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
+# each), netlist, SPEF, SDC and GDS in $(BUILD)/views
+views: $(BUILD)/$(FINAL).odb
+	for corner in ss tt ff; do \
+	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# sign-off
+# The routed layout is extracted by sign-off first; the ECO repairs the
+# fast corner's hold misses against those parasitics; the whole sign-off run
+# then judges the ECO's layout in both modes at every corner, and the
+# project's own checks follow, whatever sign-off's verdict.
+PRE_ECO_OUT := build/signoff/u3a-9_final
+SIGNOFF_CORES ?= 8
+
+signoff: finish
+	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) --only parasitics --out $(PRE_ECO_OUT)
+	$(MAKE) eco SPEF_DIR=$(PRE_ECO_OUT)/parasitics
+	$(MAKE) views FINAL=10_eco
+	status=0; \
+	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D final=10_eco || status=$$?; \
+	$(MAKE) post-place-checks FINAL=10_eco || status=1; \
+	exit $$status

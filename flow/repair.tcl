@@ -21,7 +21,10 @@ set cells [llength [[ord::get_db_block] getInsts]]
 # inputs' 50 ps of hold.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 if {$corner eq "ff"} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+  # Placement parasitics read fast-corner hold about 19 ps better than the
+  # extracted routed layout did on an earlier placement of this block, so
+  # hold is repaired here to 20 ps beyond the constraint.
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 } else {
   repair_design
   # Passes are capped so that a design far from closure still reaches routing

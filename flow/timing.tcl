@@ -34,7 +34,19 @@ proc load_design {checkpoint} {
   if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   }
-  read_sdc constraints/u3a.func.sdc
+  # SDC names the mode's constraint files; the functional mode by default.
+  set sdc_files constraints/u3a.func.sdc
+  if {[info exists ::env(SDC)]} {
+    set sdc_files $::env(SDC)
+  }
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
+  # are timed with the functional clocks.
+  if {[info exists ::env(SCAN_EN)]} {
+    set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
+  }
   source $platform/setRC.tcl
   # Clock nets are routed on M5 and above, not at the platform's average.
   set_wire_rc -clock -layer M5

@@ -1,10 +1,15 @@
 include = "signoff/u3a.limits.toml"
 design = "design.json"
 
+# final names the layout that is judged: 9_final from the flow, or 10_eco
+# after the scripted ECO on it (make signoff passes -D final=10_eco).
+[vars]
+final = "9_final"
+
 [files]
 synth = "build/u3a/1_synth.v"
-odb = "build/u3a/9_final.odb"
-gds = "build/u3a/9_final.gds"
+odb = "build/u3a/$final.odb"
+gds = "build/u3a/$final.gds"
 
 [[mode]]
 name = "func"
@@ -12,7 +17,7 @@ sdc = ["constraints/u3a.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/u3a.shift.sdc"]
+sdc = ["constraints/u3a.shift.sdc", "constraints/u3a.scan.sdc"]
 
 # functional ports while the chains shift, held to their functional budgets
 [[timing.port]]
