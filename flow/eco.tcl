@@ -71,10 +71,11 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
-
 puts $report "\nafter the ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
-puts $report "router violations: [detailed_route_num_drvs]"
+if {[dict size $changed]} {
+  detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
+  puts $report "router violations: [detailed_route_num_drvs]"
+}
 close $report
 
 global_connect

@@ -15,12 +15,13 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 scan: $(BUILD)/5_scan.odb
 
 # clock trees, then setup at the slow corner and hold at the fast one, each
-# in a session of its own. The last session repairs hold on the chains: the
-# functional clocks with scan_en at 1 time each scan input from its neighbour
-# in the chain. The shift mode's own constraints would leave the registers
-# behind the root gates unclocked here, since OpenSTA passes no edge through
-# a clock gate whose test enable is held at 1; below the root multiplexer the
-# trees are the same in both modes, and each chain stays in one domain.
+# in a session of its own. The last session repairs hold on the chains with
+# the functional clocks and scan_en at 1, since below the root multiplexer
+# the trees are the same in both modes and each chain stays in one domain.
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# so that session sees only the registers outside the unit clock gates. The
+# scan inputs of the others keep their hold checks in the functional
+# sessions, where scan_en at 0 leaves every SI pin timed.
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
 	$(call inputs,$< flow/cts.tcl flow/repair.tcl $(TIMING))
 
@@ -71,24 +72,25 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 eco: $(BUILD)/10_eco.odb
 
 # checks of the targets that sign-off does not measure, on $(FINAL)
-check-clocks: $(BUILD)/$(FINAL).odb
+# They build nothing, so a missing database fails the check.
+check-clocks:
 	CORNERS=ss DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.ss.log flow/check_clocks.tcl
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.tt.log flow/check_clocks.tcl
 	CORNERS=ff DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_clocks.ff.log flow/check_clocks.tcl
 
-check-slvt: $(BUILD)/$(FINAL).odb
+check-slvt:
 	DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_slvt.log flow/check_slvt.tcl
 
-check-utilization: $(BUILD)/$(FINAL).odb
+check-utilization:
 	DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_utilization.log flow/check_utilization.tcl
 
-scan-shift: $(BUILD)/$(FINAL).odb
+scan-shift:
 	bash tests/scan_shift.sh $(BUILD)/$(FINAL).v $(BUILD)/5_scan.chains
 
 four-state:
 	bash tests/four_state.sh
 
-idle-power: $(BUILD)/$(FINAL).odb
+idle-power:
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
 
 post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
@@ -107,12 +109,14 @@ views: $(BUILD)/$(FINAL).odb
 # project's own checks follow, whatever sign-off's verdict.
 PRE_ECO_OUT := build/signoff/u3a-9_final
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 signoff: finish
 	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) --only parasitics --out $(PRE_ECO_OUT)
 	$(MAKE) eco SPEF_DIR=$(PRE_ECO_OUT)/parasitics
 	$(MAKE) views FINAL=10_eco
 	status=0; \
-	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D final=10_eco || status=$$?; \
+	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D final=10_eco $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) post-place-checks FINAL=10_eco || status=1; \
 	exit $$status
