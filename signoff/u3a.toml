@@ -68,3 +68,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and clock gates take scan_en from synthesis on, and the chains are stitched after placement"
+
+# bad inputs that each own check must catch
+# control output without reset
+[[fault]]
+name = "hub_bytes_reset"
+patch = "tests/faults/hub_bytes_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+# broken scan chain
+[[fault]]
+name = "scan_input_tied"
+build = "tclsh tests/faults/scan_input_tied.tcl"
+command = "make scan-shift FINAL=10_eco"
+says = "SCAN SHIFT FAIL"
+needs = ["build/u3a/10_eco.v", "build/u3a/5_scan.chains"]
+
+# late macro clock
+[[fault]]
+name = "late_macro_clock"
+build = "openroad -no_init -no_splash -exit tests/faults/late_macro_clock.tcl"
+command = "make check-clocks FINAL=10_eco"
+says = "CLOCKS FAIL"
+needs = ["build/u3a/10_eco.odb", "build/u3a/10_eco.ss.spef", "build/u3a/10_eco.tt.spef", "build/u3a/10_eco.ff.spef"]
+
+# logic moved to slvt
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make check-slvt FINAL=10_eco"
+says = "SLVT FAIL"
+needs = ["build/u3a/10_eco.odb"]
+
+# floorplan sized for 60%
+[[fault]]
+name = "floorplan_at_60"
+build = "openroad -no_init -no_splash -exit tests/faults/floorplan_at_60.tcl"
+command = "make check-utilization FINAL=10_eco"
+says = "UTILIZATION FAIL"
+needs = ["build/u3a/2_floorplan.odb", "build/u3a/10_eco.odb"]
+
+# idle request tied low
+[[fault]]
+name = "idle_request_tied"
+build = "openroad -no_init -no_splash -exit tests/faults/idle_request_tied.tcl"
+command = "make idle-power FINAL=10_eco"
+says = "IDLE POWER FAIL"
+needs = ["build/u3a/10_eco.odb", "build/u3a/10_eco.v", "build/u3a/10_eco.tt.spef"]
