@@ -71,8 +71,17 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
-puts $report "\nafter the ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
-if {[dict size $changed]} {
+# Nets that an earlier ECO step changed have no wire yet either.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts $report "\nafter the ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $unrouted nets to route"
+if {$unrouted} {
+  set_thread_count 12
   detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
   puts $report "router violations: [detailed_route_num_drvs]"
 }

@@ -60,14 +60,18 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
 
 finish: $(BUILD)/9_final.odb
 
-# scripted ECO on the routed block, from sign-off's parasitics of 9_final
+# scripted ECO on the routed block, from sign-off's parasitics of 9_final:
+# port buffers, slew and the chains' hold in shift mode at both corners,
+# then functional hold at the fast corner, which routes what changed
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
-	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) flow/eco.tcl flow/finish.tcl $(TIMING))
+	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) flow/eco_shift.tcl flow/eco.tcl flow/finish.tcl $(TIMING) constraints/u3a.shift.sdc constraints/u3a.scan.sdc)
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
-	CORNERS=ff INPUT=9_final.odb OUTPUT=10_1_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_hold.log flow/eco.tcl
-	INPUT=10_1_eco_hold.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
+	CORNERS="ss ff" INPUT=9_final.odb OUTPUT=10_1_eco_shift.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_shift.log flow/eco_shift.tcl
+	CORNERS=ff INPUT=10_1_eco_shift.odb OUTPUT=10_2_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_hold.log flow/eco.tcl
+	INPUT=10_2_eco_hold.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb
 
@@ -105,8 +109,8 @@ views: $(BUILD)/$(FINAL).odb
 # sign-off
 # The routed layout is extracted by sign-off first; the ECO repairs the
 # fast corner's hold misses against those parasitics; the whole sign-off run
-# then judges the ECO's layout in both modes at every corner, and the
-# project's own checks follow, whatever sign-off's verdict.
+# then judges the ECO's layout in both modes at every corner, while the
+# hand-off views and the project's own checks run beside it.
 PRE_ECO_OUT := build/signoff/u3a-9_final
 SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -115,8 +119,9 @@ SIGNOFF_FLAGS ?=
 signoff: finish
 	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) --only parasitics --out $(PRE_ECO_OUT)
 	$(MAKE) eco SPEF_DIR=$(PRE_ECO_OUT)/parasitics
-	$(MAKE) views FINAL=10_eco
 	status=0; \
+	{ $(MAKE) views FINAL=10_eco && $(MAKE) post-place-checks FINAL=10_eco; } > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D final=10_eco $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) post-place-checks FINAL=10_eco || status=1; \
+	wait $$own || status=1; \
+	grep -E 'PASS|FAIL|Error|Stop' $(BUILD)/own_checks.log; \
 	exit $$status

@@ -69,6 +69,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and clock gates take scan_en from synthesis on, and the chains are stitched after placement"
 
+# The link state codes run from 0 to 7 (Interface, section Link states), so
+# bit 3 of the 4-bit code on the sideband is always 0.
+[[allow]]
+what = "constant_output"
+names = ["sb_link_state[3]"]
+reason = "the 4-bit link state code takes the values 0 to 7 on sb_link_state, so bit 3 is 0 in every state"
+
 # bad inputs that each own check must catch
 # control output without reset
 [[fault]]
