@@ -43,6 +43,17 @@ name = "div_sync"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 
+# scan ports: the tester gets a third of the SCAN_CLK period on each side
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.333]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
