@@ -1,4 +1,5 @@
-SPEF_DIR ?= build/signoff/u3a/parasitics
+# sign-off's parasitics of 9_final, without their date line (make signoff)
+SPEF_DIR ?= $(BUILD)/parasitics
 FINAL ?= 9_final
 TIMING := flow/timing.tcl constraints/u3a.func.sdc
 
@@ -101,14 +102,15 @@ post-place-checks: check-clocks check-slvt check-utilization scan-shift four-sta
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
 # each), netlist, SPEF, SDC and GDS in $(BUILD)/views
-views: $(BUILD)/$(FINAL).odb
+views:
 	for corner in ss tt ff; do \
 	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
 	done
 
 # sign-off
-# The routed layout is extracted by sign-off first; the ECO repairs the
-# fast corner's hold misses against those parasitics; the whole sign-off run
+# The routed layout is extracted by sign-off first; the ECO works against
+# those parasitics, copied without their date line so that an unchanged
+# layout does not start the ECO again; the whole sign-off run
 # then judges the ECO's layout in both modes at every corner, while the
 # hand-off views and the project's own checks run beside it.
 PRE_ECO_OUT := build/signoff/u3a-9_final
@@ -118,7 +120,14 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) --only parasitics --out $(PRE_ECO_OUT)
-	$(MAKE) eco SPEF_DIR=$(PRE_ECO_OUT)/parasitics
+	mkdir -p $(SPEF_DIR)
+	for corner in SS TT FF; do \
+	  sed '/^\*DATE/d' $(PRE_ECO_OUT)/parasitics/$$corner.spef > $(SPEF_DIR)/$$corner.new; \
+	  cmp -s $(SPEF_DIR)/$$corner.new $(SPEF_DIR)/$$corner.spef \
+	    || mv $(SPEF_DIR)/$$corner.new $(SPEF_DIR)/$$corner.spef; \
+	  rm -f $(SPEF_DIR)/$$corner.new; \
+	done
+	$(MAKE) eco
 	status=0; \
 	{ $(MAKE) views FINAL=10_eco && $(MAKE) post-place-checks FINAL=10_eco; } > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D final=10_eco $(SIGNOFF_FLAGS) || status=$$?; \
