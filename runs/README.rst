@@ -88,3 +88,13 @@ before the clock tree.
      - 0 (router)
      - 
      - the full block routes clean; finish and sign-off come next
+   * - `R08 <R08_first_full_pass.rst>`_
+     - ``0461b0e``, ``8aff603``
+     - GDS, ECO, whole sign-off
+     - +8.7 (SS, extracted)
+     - 0
+     - +7.5 (FF, extracted, functional); -51.7 (shift, before the ECO)
+     - 0
+     - 0 (router); 0 judged by the deck
+     - 8,074 (cells)
+     - first pass from an empty build; ECO for ports, slew and scan hold
