@@ -175,6 +175,23 @@ pending row fail on that row alone.
    OPEN  ir          fail drop/VDD: 2.0619 % (at most 2)
    OPEN  mutants     fail all: 83.333 % (at least 85), 25 of 30 caught
 
+The run ended with these lines:
+
+.. code-block:: text
+
+   FAIL  faults       6 of 7 items passed, 755 s
+           fail pending/*: nothing fails under the pending row u3a:faults:*: remove the row
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL u3a (not signed off): 19 passed; failed: routing, lvs, parasitics, slack,
+     electrical, faults; open: mutants, rtl, ir, clocks; not applicable: frozen, antenna,
+     rebuilt, levels, record
+
+Every planted bad input failed its own check (the six fault items pass).
+The routing, lvs, parasitics and the three slew pins are listed in
+``signoff/pending`` since this run, so the verdict was FAIL and not OPEN;
+``runs/signoff.csv`` holds this run's figures (setup 8.881 ps, hold
+4.026 ps, 65.99 mW, 392,285 um of wire).
+
 The ECO mended the port buffers and the shift-mode hold misses, and 45 of
 the 48 slew misses. It left 64 of the 164 nets that it changed without
 wire, although the router reported no violation: the first step destroys
