@@ -91,10 +91,10 @@ before the clock tree.
    * - `R08 <R08_first_full_pass.rst>`_
      - ``0461b0e``, ``8aff603``
      - GDS, ECO, whole sign-off
-     - +8.7 (SS, extracted)
+     - +8.9 (SS, extracted)
      - 0
-     - +7.5 (FF, extracted, functional); -51.7 (shift, before the ECO)
+     - +6.9 (FF, functional), +4.0 (FF, shift), after the ECO
      - 0
-     - 0 (router); 0 judged by the deck
-     - 8,074 (cells)
+     - 0 (router), 0 judged by the deck; 64 nets open after the ECO
+     - 8,080 (cells)
      - first pass from an empty build; ECO for ports, slew and scan hold

@@ -80,7 +80,9 @@ Open, each with its figure and cause in `signoff/pending` and run R08:
   both.
 - Mutants: 25 of 30 over all modules against 26 (R04).
 
-The design is not signed off. `make signoff` as a single command has not
+The whole sign-off run on `10_eco` (R08, `runs/signoff.csv`) ended
+SIGNOFF FAIL with 19 checks passed: the items above were not all listed
+when it started. The design is not signed off. `make signoff` as a single command has not
 been run to its end: its steps were run one by one in this pass (R08).
 
 ## Building and testing
