@@ -192,6 +192,20 @@ The routing, lvs, parasitics and the three slew pins are listed in
 ``runs/signoff.csv`` holds this run's figures (setup 8.881 ps, hold
 4.026 ps, 65.99 mW, 392,285 um of wire).
 
+A second run of the checks that failed, ``--only
+routing,lvs,parasitics,slack,electrical,faults`` with the current pending
+list, gave:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 150 s
+   OPEN  electrical   11 of 13 items passed, 201 s
+   OPEN  parasitics   0 of 3 items passed, 204 s
+   PASS  slack        42 of 42 items passed, 206 s
+   OPEN  routing      5 of 6 items passed, 411 s
+
+Its faults check had not ended when this record was written.
+
 The ECO mended the port buffers and the shift-mode hold misses, and 45 of
 the 48 slew misses. It left 64 of the 164 nets that it changed without
 wire, although the router reported no violation: the first step destroys
