@@ -203,8 +203,11 @@ list, gave:
    OPEN  parasitics   0 of 3 items passed, 204 s
    PASS  slack        42 of 42 items passed, 206 s
    OPEN  routing      5 of 6 items passed, 411 s
+   PASS  faults       6 of 6 items passed, 858 s
+   SIGNOFF PARTIAL u3a (not signed off): 2 passed; open: routing, lvs, parasitics, electrical
 
-Its faults check had not ended when this record was written.
+With the pending list as it stands, every miss of the whole run is
+listed; a whole run has not been repeated to show SIGNOFF OPEN.
 
 The ECO mended the port buffers and the shift-mode hold misses, and 45 of
 the 48 slew misses. It left 64 of the 164 nets that it changed without
