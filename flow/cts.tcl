@@ -151,6 +151,38 @@ while {$growing} {
   }
 }
 puts "cts: $stripped buffers taken out ahead of the branch cells"
+
+# leaf buffers over their registers
+# The tree builder leaves some leaf buffers at its taps, up to 60 um from the
+# registers they drive, and such a leaf wire broke the 60 ps clock slew at TT
+# once routed. A leaf buffer more than 10 um from the middle of its sinks is
+# moved there.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [output_net $inst] eq "NULL"} continue
+  set sinks [loads [output_net $inst]]
+  set leaf [expr {[llength $sinks] > 0}]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set sink [$iterm getInst]
+    if {[is_buffer $sink] || [is_gate $sink]} {
+      set leaf 0
+      break
+    }
+    set box [$sink getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf} continue
+  set box [$inst getBBox]
+  set x [expr {$x / [llength $sinks] - [$box getDX] / 2}]
+  set y [expr {$y / [llength $sinks] - [$box getDY] / 2}]
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) <= 10 * $dbu} continue
+  $inst setLocation $x $y
+  incr moved
+}
+puts "cts: $moved leaf buffers moved to their registers"
 detailed_placement
 
 # timing with the tree
@@ -451,7 +483,7 @@ clock_table $sinks $report
 set balance [llength [lmap inst [$block getInsts] {
   if {[string match clock_balance_* [$inst getName]]} { set inst } else continue
 }]]
-puts $report "\nbuffers: $stripped taken out at the root, $balance at the branch roots"
+puts $report "\nbuffers: $stripped taken out at the root, $balance at the branch roots, $moved leaf buffers moved to their registers"
 puts $report "trunk delay buffers by group: [dict values $lengths]"
 
 # slew and load of the new clock cells

@@ -1,10 +1,10 @@
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/eco_steps.tcl
+source [file dirname [info script]]/ports.tcl
 
-# First ECO step on the routed block, against sign-off's parasitics: a
-# buffer at each port that meets logic directly, slew repair, and hold on the
-# scan paths in shift mode. Shift mode has no generated clock, so both
-# corners are loaded together here. The nets that change lose their wires,
-# and the functional hold step that follows routes them.
+# First ECO step on the routed block, against sign-off's parasitics: port
+# buffers, slew, and hold on the scan paths in shift mode. Shift mode has no
+# generated clock, so both corners are loaded together here.
 foreach corner $corners {
   set spef $::env(SPEF_DIR)/[string toupper $corner].spef
   if {![file exists $spef]} {
@@ -37,84 +37,29 @@ puts $report "before the shift-mode ECO at $corners, with sign-off parasitics"
 slack_table $report
 
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set before [cell_snapshot $block]
 
-# port buffers
-# The chains are stitched after the flow buffers its ports, and the reset
-# pins go straight to their synchronizers. An input port counts when a load
-# on its net is not a buffer or inverter, an output port when its driver is
-# not. The clock ports feed the root
-# multiplexer, whose cells are the ports' buffers, and scan_mode and scan_en
-# are constant in every mode.
-set clock_ports {clk_tp scan_clk scan_mode scan_en}
-set buffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {([$bterm getIoType] eq "OUTPUT") != ([$iterm getIoType] eq "OUTPUT")} continue
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} continue
-  set port [$bterm getName]
-  set name [regsub -all {[\[\]]} $port _]
-  set x [[$bterm getBBox] xCenter]
-  set y [[$bterm getBBox] yCenter]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name port_buffer_$name -net_name port_net_$name
-  lappend buffered $port
-}
+set buffered [buffer_logic_ports $block]
 puts $report "\nport buffers on [llength $buffered] ports: $buffered"
 
-# slew, then hold on the chains
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+# slew
+# Nets that case analysis holds constant get no slew, so the test ports and
+# the gates' test enables are released while slew is repaired.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_enables
+unset_case_analysis $test_ports
 repair_design -slew_margin 10
+set_case_analysis 1 $test_ports
+set_case_analysis 0 $test_enables
+
+# hold on the chains
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 
-# legalize the new and resized cells alone
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] \
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
-  }
-}
-check_placement
+legalize_changes $block $before
+set nets [unroute_changes $block $before]
 
-# wires of the nets that changed
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-puts $report "\nafter the shift-mode ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+puts $report "\nafter the shift-mode ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $nets nets to route again"
 slack_table $report
 close $report
 write_db $build/$::env(OUTPUT)

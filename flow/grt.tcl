@@ -27,7 +27,13 @@ estimate_parasitics -global_routing
 set report [open $build/7_grt.rpt w]
 puts $report "slack at $corners with global-route parasitics, before repair"
 slack_table $report
-repair_design
+# Once routed, scan flops whose QN also runs to the next chain link were up
+# to 20% over the slew limit, so slew is repaired with that margin here.
+# repair_design leaves nets alone that case analysis holds constant, so the
+# test ports are released meanwhile.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 check_placement

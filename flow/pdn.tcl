@@ -26,9 +26,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 # macros
 # The register files have their supply pins on M4 and obstruct M1 to M4, so the
 # M5 straps that cross them take their pins.
-define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_32x46} \
+define_pdn_grid -name data_macros -macro -cells fakeregfile_128x64 \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid data_macros -layers {M4 M5}
+
+# The header macros are 6.08 um wide, so the core mesh puts a single M5 strap
+# of a net across some of them. Straps of their own at 2.7 um give two or three
+# of each net on every header macro and shorten the M4 run to the nearest via.
+define_pdn_grid -name header_macros -macro -cells fakeregfile_32x46 \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid header_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid header_macros -layers {M4 M5}
+add_pdn_connect -grid header_macros -layers {M5 M6}
 
 pdngen
 

@@ -34,11 +34,11 @@ global_placement -timing_driven -routability_driven -density 0.62 \
 estimate_parasitics -placement
 
 # electrical repair
-# repair_design leaves nets alone that case analysis holds constant, so scan_en
-# is released while its tree is buffered.
-unset_case_analysis [get_ports scan_en]
+# repair_design leaves nets alone that case analysis holds constant, so the
+# test ports are released while their trees are buffered.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # detailed placement
 detailed_placement

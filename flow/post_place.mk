@@ -2,13 +2,14 @@
 SPEF_DIR ?= $(BUILD)/parasitics
 FINAL ?= 9_final
 TIMING := flow/timing.tcl constraints/u3a.func.sdc
+SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 .PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
   check-utilization scan-shift four-state idle-power post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
-	$(call inputs,$< flow/scan.tcl flow/libraries.tcl)
+	$(call inputs,$< flow/scan.tcl flow/ports.tcl flow/libraries.tcl)
 
 $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 	$(OPENROAD_RUN) -log $(BUILD)/5_scan.log flow/scan.tcl
@@ -16,21 +17,16 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 scan: $(BUILD)/5_scan.odb
 
 # clock trees, then setup at the slow corner and hold at the fast one, each
-# in a session of its own. The last session repairs hold on the chains with
-# the functional clocks and scan_en at 1, since below the root multiplexer
-# the trees are the same in both modes and each chain stays in one domain.
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-# so that session sees only the registers outside the unit clock gates. The
-# scan inputs of the others keep their hold checks in the functional
-# sessions, where scan_en at 0 leaves every SI pin timed.
+# in a session of its own. The last session repairs hold in shift mode, on
+# the chains and from the scan inputs.
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
-	$(call inputs,$< flow/cts.tcl flow/repair.tcl $(TIMING))
+	$(call inputs,$< flow/cts.tcl flow/repair.tcl $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/6_1_cts.log flow/cts.tcl
 	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_2_cts_setup.odb $(OPENROAD_RUN) -log $(BUILD)/6_2_cts_setup.log flow/repair.tcl
 	CORNERS=ff INPUT=6_2_cts_setup.odb OUTPUT=6_3_cts_hold.odb $(OPENROAD_RUN) -log $(BUILD)/6_3_cts_hold.log flow/repair.tcl
-	CORNERS=ff SCAN_EN=1 INPUT=6_3_cts_hold.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
+	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=6_3_cts_hold.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
 
 cts: $(BUILD)/6_cts.odb
 
@@ -63,16 +59,19 @@ finish: $(BUILD)/9_final.odb
 
 # scripted ECO on the routed block, from sign-off's parasitics of 9_final:
 # port buffers, slew and the chains' hold in shift mode at both corners,
-# then functional hold at the fast corner, which routes what changed
+# functional hold at the fast corner, then routing of what changed
+ECO_SCRIPTS := flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
+
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
-	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) flow/eco_shift.tcl flow/eco.tcl flow/finish.tcl $(TIMING) constraints/u3a.shift.sdc constraints/u3a.scan.sdc)
+	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) $(ECO_SCRIPTS) $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	CORNERS="ss ff" INPUT=9_final.odb OUTPUT=10_1_eco_shift.odb SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_shift.log flow/eco_shift.tcl
 	CORNERS=ff INPUT=10_1_eco_shift.odb OUTPUT=10_2_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_hold.log flow/eco.tcl
-	INPUT=10_2_eco_hold.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
+	INPUT=10_2_eco_hold.odb OUTPUT=10_3_eco_route.odb $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_route.log flow/eco_route.tcl
+	INPUT=10_3_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb
 
@@ -119,10 +118,10 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: finish
-	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) --only parasitics --out $(PRE_ECO_OUT)
+	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) --only parasitics --out $(PRE_ECO_OUT)
 	mkdir -p $(SPEF_DIR)
 	for corner in SS TT FF; do \
-	  sed '/^\*DATE/d' $(PRE_ECO_OUT)/parasitics/$$corner.spef > $(SPEF_DIR)/$$corner.new; \
+	  sed 's/^\*DATE .*/*DATE ""/' $(PRE_ECO_OUT)/parasitics/$$corner.spef > $(SPEF_DIR)/$$corner.new; \
 	  cmp -s $(SPEF_DIR)/$$corner.new $(SPEF_DIR)/$$corner.spef \
 	    || mv $(SPEF_DIR)/$$corner.new $(SPEF_DIR)/$$corner.spef; \
 	  rm -f $(SPEF_DIR)/$$corner.new; \
@@ -130,7 +129,7 @@ signoff: finish
 	$(MAKE) eco
 	status=0; \
 	{ $(MAKE) views FINAL=10_eco && $(MAKE) post-place-checks FINAL=10_eco; } > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D final=10_eco $(SIGNOFF_FLAGS) || status=$$?; \
+	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) -D final=10_eco $(SIGNOFF_FLAGS) || status=$$?; \
 	wait $$own || status=1; \
 	grep -E 'PASS|FAIL|Error|Stop' $(BUILD)/own_checks.log; \
 	exit $$status

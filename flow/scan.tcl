@@ -371,6 +371,13 @@ if {$traced != $stitched} {
 
 puts $report "\nstitched $stitched flops in $chain_count chains, removed $removed tie and buffer cells"
 puts $report "left out: [lsort [dict keys $excluded]]"
+
+# port buffers
+# Every port whose logic sits directly on it gets one, the chains' gates and
+# the reset synchronizers among them.
+source [file dirname [info script]]/ports.tcl
+set buffered [buffer_logic_ports $block]
+puts $report "port buffers on [llength $buffered] ports: $buffered"
 close $report
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -42,10 +42,20 @@ proc load_design {checkpoint} {
   foreach sdc $sdc_files {
     read_sdc $sdc
   }
-  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
-  # are timed with the functional clocks.
+  # SCAN_EN=1 puts the scan flops on their scan inputs. OpenSTA passes no
+  # edge through a clock gate whose test enable is at 1, so the gates' test
+  # enables are held at 0 then, and the registers behind them stay clocked.
   if {[info exists ::env(SCAN_EN)]} {
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
+    if {$::env(SCAN_EN)} {
+      set test_enables {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend test_enables [get_pins [$inst getName]/SE]
+        }
+      }
+      set_case_analysis 0 $test_enables
+    }
   }
   source $platform/setRC.tcl
   # Clock nets are routed on M5 and above, not at the platform's average.

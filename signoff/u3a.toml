@@ -2,14 +2,16 @@ include = "signoff/u3a.limits.toml"
 design = "design.json"
 
 # final names the layout that is judged: 9_final from the flow, or 10_eco
-# after the scripted ECO on it (make signoff passes -D final=10_eco).
+# after the scripted ECO on it (make signoff passes -D final=10_eco), and
+# build names the flow's folder.
 [vars]
 final = "9_final"
+build = "build/u3a"
 
 [files]
-synth = "build/u3a/1_synth.v"
-odb = "build/u3a/$final.odb"
-gds = "build/u3a/$final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 [[mode]]
 name = "func"
@@ -101,7 +103,7 @@ name = "scan_input_tied"
 build = "tclsh tests/faults/scan_input_tied.tcl"
 command = "make scan-shift FINAL=10_eco"
 says = "SCAN SHIFT FAIL"
-needs = ["build/u3a/10_eco.v", "build/u3a/5_scan.chains"]
+needs = ["$build/10_eco.v", "$build/5_scan.chains"]
 
 # late macro clock
 [[fault]]
@@ -109,7 +111,7 @@ name = "late_macro_clock"
 build = "openroad -no_init -no_splash -exit tests/faults/late_macro_clock.tcl"
 command = "make check-clocks FINAL=10_eco"
 says = "CLOCKS FAIL"
-needs = ["build/u3a/10_eco.odb", "build/u3a/10_eco.ss.spef", "build/u3a/10_eco.tt.spef", "build/u3a/10_eco.ff.spef"]
+needs = ["$build/10_eco.odb", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef"]
 
 # logic moved to slvt
 [[fault]]
@@ -117,7 +119,7 @@ name = "slvt_swap"
 build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
 command = "make check-slvt FINAL=10_eco"
 says = "SLVT FAIL"
-needs = ["build/u3a/10_eco.odb"]
+needs = ["$build/10_eco.odb"]
 
 # floorplan sized for 60%
 [[fault]]
@@ -125,7 +127,7 @@ name = "floorplan_at_60"
 build = "openroad -no_init -no_splash -exit tests/faults/floorplan_at_60.tcl"
 command = "make check-utilization FINAL=10_eco"
 says = "UTILIZATION FAIL"
-needs = ["build/u3a/2_floorplan.odb", "build/u3a/10_eco.odb"]
+needs = ["$build/2_floorplan.odb", "$build/10_eco.odb"]
 
 # idle request tied low
 [[fault]]
@@ -133,4 +135,4 @@ name = "idle_request_tied"
 build = "openroad -no_init -no_splash -exit tests/faults/idle_request_tied.tcl"
 command = "make idle-power FINAL=10_eco"
 says = "IDLE POWER FAIL"
-needs = ["build/u3a/10_eco.odb", "build/u3a/10_eco.v", "build/u3a/10_eco.tt.spef"]
+needs = ["$build/10_eco.odb", "$build/10_eco.v", "$build/10_eco.tt.spef"]

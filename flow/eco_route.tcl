@@ -1,0 +1,47 @@
+source [file dirname [info script]]/eco_steps.tcl
+
+# Last ECO step: the nets that the edits left without wire are routed, and
+# every other wire stays. The incremental global router only knows nets that
+# existed when it started, so the ECO's new nets got no guides and the
+# detailed router left them open. The whole block is routed globally again
+# instead, with the flow's settings, which gives every net a guide.
+read_db $::env(BUILD_DIR)/$::env(INPUT)
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+
+set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
+set unrouted [llength [unrouted_nets $block]]
+puts $report "nets without wire after the edits: $unrouted"
+
+if {$unrouted} {
+  set threads 12
+  if {[info exists ::env(ROUTE_THREADS)]} {
+    set threads $::env(ROUTE_THREADS)
+  }
+  set_thread_count $threads
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
+
+  detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
+  puts $report "router violations: [detailed_route_num_drvs]"
+}
+
+# Sign-off's routing check judges opens. They are listed here too, so that a
+# miss shows in the flow's own report.
+set open [unrouted_nets $block]
+puts $report "nets without wire after routing: [llength $open]"
+foreach net [lrange $open 0 19] {
+  puts $report "  [$net getName]"
+}
+if {[llength $open]} {
+  puts "eco_route: [llength $open] nets have no wire, see $build/[file rootname $::env(OUTPUT)].rpt"
+}
+close $report
+
+global_connect
+write_db $build/$::env(OUTPUT)

@@ -1,0 +1,62 @@
+# cells before an edit, by name: master, location and placement status
+proc cell_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+# legalization of new and resized cells alone
+proc legalize_changes {block before} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] \
+        && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+    }
+  }
+  check_placement
+}
+
+# wires of the nets on new, resized or moved cells
+# They are routed again in the ECO's last session. Returns the number of nets.
+proc unroute_changes {block before} {
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $changed]
+}
+
+# signal nets with two pins or more and no wire
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
