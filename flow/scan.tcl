@@ -373,8 +373,7 @@ puts $report "\nstitched $stitched flops in $chain_count chains, removed $remove
 puts $report "left out: [lsort [dict keys $excluded]]"
 
 # port buffers
-# Every port whose logic sits directly on it gets one, the chains' gates and
-# the reset synchronizers among them.
+# The chains' gates and the reset synchronizers sit directly on their ports.
 source [file dirname [info script]]/ports.tcl
 set buffered [buffer_logic_ports $block]
 puts $report "port buffers on [llength $buffered] ports: $buffered"

@@ -42,9 +42,10 @@ proc load_design {checkpoint} {
   foreach sdc $sdc_files {
     read_sdc $sdc
   }
-  # SCAN_EN=1 puts the scan flops on their scan inputs. OpenSTA passes no
-  # edge through a clock gate whose test enable is at 1, so the gates' test
-  # enables are held at 0 then, and the registers behind them stay clocked.
+  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
+  # are timed with the functional clocks. OpenSTA passes no edge through a
+  # clock gate whose test enable is at 1, so the gates' test enables are held
+  # at 0 then, and the registers behind them stay clocked.
   if {[info exists ::env(SCAN_EN)]} {
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
     if {$::env(SCAN_EN)} {
