@@ -25,7 +25,7 @@ remove_fillers
 set before [cell_snapshot $block]
 if {$corner eq "ff"} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 2
 } else {
   repair_timing -setup -repair_tns 100 -max_passes 10
 }

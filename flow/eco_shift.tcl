@@ -53,8 +53,10 @@ set_case_analysis 1 $test_ports
 set_case_analysis 0 $test_enables
 
 # hold on the chains
+# Sign-off reads the same parasitics, so the margin only covers the wires of
+# the cells added here.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 
 legalize_changes $block $before
 set nets [unroute_changes $block $before]

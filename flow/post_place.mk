@@ -59,7 +59,8 @@ finish: $(BUILD)/9_final.odb
 
 # scripted ECO on the routed block, from sign-off's parasitics of 9_final:
 # port buffers, slew and the chains' hold in shift mode at both corners,
-# functional hold at the fast corner, then routing of what changed
+# functional setup at the slow corner and hold at the fast one, then
+# routing of what changed
 ECO_SCRIPTS := flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
@@ -68,10 +69,12 @@ $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	CORNERS="ss ff" INPUT=9_final.odb OUTPUT=10_1_eco_shift.odb SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_shift.log flow/eco_shift.tcl
-	CORNERS=ff INPUT=10_1_eco_shift.odb OUTPUT=10_2_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_hold.log flow/eco.tcl
-	INPUT=10_2_eco_hold.odb OUTPUT=10_3_eco_route.odb $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_route.log flow/eco_route.tcl
-	INPUT=10_3_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
+	CORNERS=ss INPUT=10_1_eco_shift.odb OUTPUT=10_2_eco_setup.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_setup.log flow/eco.tcl
+	CORNERS=ff INPUT=10_2_eco_setup.odb OUTPUT=10_3_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_hold.log flow/eco.tcl
+	INPUT=10_3_eco_hold.odb OUTPUT=10_4_eco_route.odb $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_route.log flow/eco_route.tcl
+	INPUT=10_4_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb
 
