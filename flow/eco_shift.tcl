@@ -43,12 +43,13 @@ set buffered [buffer_logic_ports $block]
 puts $report "\nport buffers on [llength $buffered] ports: $buffered"
 
 # slew
-# Nets that case analysis holds constant get no slew, so the test ports and
-# the gates' test enables are released while slew is repaired.
+# Sign-off reads the same parasitics, so slew is repaired to the limit
+# itself. Nets that case analysis holds constant get no slew, so the test
+# ports and the gates' test enables are released meanwhile.
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_enables
 unset_case_analysis $test_ports
-repair_design -slew_margin 10
+repair_design
 set_case_analysis 1 $test_ports
 set_case_analysis 0 $test_enables
 

@@ -111,7 +111,7 @@ views:
 
 # sign-off
 # The routed layout is extracted by sign-off first; the ECO works against
-# those parasitics, copied without their date line so that an unchanged
+# those parasitics, copied with a blank date line so that an unchanged
 # layout does not start the ECO again; the whole sign-off run
 # then judges the ECO's layout in both modes at every corner, while the
 # hand-off views and the project's own checks run beside it.
@@ -120,11 +120,14 @@ SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# The extraction's own verdict is left to the whole run, which judges the
+# ECO's layout: a pending row for a miss that the ECO mends would fail it
+# here. A run that wrote no SPEF stops the copy below.
 signoff: finish
-	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) --only parasitics --out $(PRE_ECO_OUT)
+	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) --only parasitics --out $(PRE_ECO_OUT) || true
 	mkdir -p $(SPEF_DIR)
 	for corner in SS TT FF; do \
-	  sed 's/^\*DATE .*/*DATE ""/' $(PRE_ECO_OUT)/parasitics/$$corner.spef > $(SPEF_DIR)/$$corner.new; \
+	  sed 's/^\*DATE .*/*DATE ""/' $(PRE_ECO_OUT)/parasitics/$$corner.spef > $(SPEF_DIR)/$$corner.new || exit 1; \
 	  cmp -s $(SPEF_DIR)/$$corner.new $(SPEF_DIR)/$$corner.spef \
 	    || mv $(SPEF_DIR)/$$corner.new $(SPEF_DIR)/$$corner.spef; \
 	  rm -f $(SPEF_DIR)/$$corner.new; \
