@@ -43,13 +43,18 @@ set buffered [buffer_logic_ports $block]
 puts $report "\nport buffers on [llength $buffered] ports: $buffered"
 
 # slew
-# Sign-off reads the same parasitics, so slew is repaired to the limit
-# itself. Nets that case analysis holds constant get no slew, so the test
-# ports and the gates' test enables are released meanwhile.
+# Nets that case analysis holds constant get no slew, so the test ports and
+# the gates' test enables are released meanwhile. repair_design estimates
+# some nets afresh and found a miss on a net that the extracted parasitics
+# keep within the limit, so it runs only when those show one.
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_enables
 unset_case_analysis $test_ports
-repair_design
+set slew_misses [sta::max_slew_violation_count]
+puts $report "\nslew misses with sign-off parasitics: $slew_misses"
+if {$slew_misses} {
+  repair_design
+}
 set_case_analysis 1 $test_ports
 set_case_analysis 0 $test_enables
 
