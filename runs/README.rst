@@ -98,3 +98,13 @@ before the clock tree.
      - 0 (router), 0 judged by the deck; 64 nets open after the ECO
      - 8,080 (cells)
      - first pass from an empty build; ECO for ports, slew and scan hold
+   * - `R09 <R09_second_pass.rst>`_
+     - ``8661a19``, ``005490d``
+     - GDS, ECO, whole sign-off
+     - +16.5 (SS, extracted)
+     - 0
+     - +5.9 (FF, both modes)
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 8,107 (cells)
+     - IR, opens, ports, slew and scan hold mended; one clock pin over at TT
