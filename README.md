@@ -53,8 +53,8 @@ Closed: the specification and review table, the two Murphi models of the
 header retry protocol (`make model`), the RTL of every unit, the
 self-checking testbench (all twelve runs pass on the RTL and on both
 netlists, 96.2% line and 95.9% branch coverage, in CI), the constraints of
-both modes, and the flow from an empty build folder to GDS, the scripted
-ECO and the whole sign-off run in one `make signoff` (R09). Setup and hold
+both modes, and the flow to GDS, the scripted ECO and the whole sign-off
+run (R08 from an empty build folder, R09 again from the power grid). Setup and hold
 are met in both modes at SS, TT and FF with extracted parasitics, and
 slew, capacitance, IR drop, DRC, LVS, routing, parasitics, equivalence
 with the synthesized netlist, crossings and gate-level simulation pass.
@@ -88,8 +88,8 @@ Open, each with its figure and cause in `signoff/pending` and run R09:
   specification plans about 50,000 (`cells_limit`).
 - The ECO's routing step has no answer yet to DRT-1231 (a pin without
   access point), which stopped one ECO route in R09 on a net that the ECO
-  had not touched; that ECO was replaced by one that changes nothing on
-  this layout.
+  had not touched. The ECO now repairs slew only where the extracted
+  parasitics show a miss, and it changed nothing on this layout.
 
 The whole sign-off run on `10_eco` (R09) ended SIGNOFF OPEN with 26
 checks passed and three open (clocks, rtl, mutants), each on a row of
