@@ -23,6 +23,12 @@ read_slang --threads 6 --best-effort-hierarchy --top u3a \
   -G BUFFER_LANES=$::env(BUFFER_LANES) {*}[dict get $design files]
 hierarchy -check -top u3a
 
+# register arrays and case tables
+# They are mapped to flops and logic ahead of the generic passes, so that no
+# register is folded into a read port and every register keeps its RTL name.
+yosys proc -norom
+memory -norom -nordff -nowiden
+
 # generic synthesis, hierarchy kept for the unit report
 synth -top u3a -hieropt -run :fine
 synth -top u3a -hieropt -noabc -extra-map +/choices/kogge-stone.v -run fine:check
