@@ -24,12 +24,7 @@ foreach corner $corners {
 # test enables are held at 0 here instead, and the gates pass the clock
 # under their functional enables.
 set block [ord::get_db_block]
-set test_enables {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend test_enables [get_pins [$inst getName]/SE]
-  }
-}
+set test_enables [clock_gate_test_enables]
 set_case_analysis 0 $test_enables
 
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]

@@ -26,6 +26,17 @@ foreach corner $corners {
   }
 }
 
+# test enable pins of the clock gates
+proc clock_gate_test_enables {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/SE]
+    }
+  }
+  return $pins
+}
+
 # SLVT is kept for the clock trees, whose cells are few and set the
 # insertion delay. Repairs use LVT and RVT alone.
 proc load_design {checkpoint} {
@@ -49,13 +60,7 @@ proc load_design {checkpoint} {
   if {[info exists ::env(SCAN_EN)]} {
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
     if {$::env(SCAN_EN)} {
-      set test_enables {}
-      foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-          lappend test_enables [get_pins [$inst getName]/SE]
-        }
-      }
-      set_case_analysis 0 $test_enables
+      set_case_analysis 0 [clock_gate_test_enables]
     }
   }
   source $platform/setRC.tcl
