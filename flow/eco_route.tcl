@@ -27,7 +27,29 @@ if {$unrouted} {
   set_global_routing_layer_adjustment M5-M7 0.15
   global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
 
-  detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
+  # The detailed router can stop with DRT-1231 on a register pin that the
+  # wires around it leave without an access point, on a net the edits did
+  # not touch. That net's wires are taken out too and the route runs again,
+  # at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt} message]} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> name]} {
+      error "eco_route: detailed routing stopped: $message"
+    }
+    # The router prints the database's name, escapes included.
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: detailed routing stopped on $name, which has no net: $message"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "detailed routing stopped on $name (DRT-1231); wires of [$net getName] taken out, attempt [expr {$attempt + 1}]"
+  }
   puts $report "router violations: [detailed_route_num_drvs]"
 }
 

@@ -58,23 +58,25 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
 finish: $(BUILD)/9_final.odb
 
 # scripted ECO on the routed block, from sign-off's parasitics of 9_final:
-# port buffers, slew and the chains' hold in shift mode at both corners,
-# functional setup at the slow corner and hold at the fast one, then
-# routing of what changed
-ECO_SCRIPTS := flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
+# clock slew at the typical corner, port buffers, slew and the chains' hold
+# in shift mode at both corners, functional setup at the slow corner and hold
+# at the fast one, then routing of what changed
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
 	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) $(ECO_SCRIPTS) $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
-	CORNERS="ss ff" INPUT=9_final.odb OUTPUT=10_1_eco_shift.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_shift.log flow/eco_shift.tcl
-	CORNERS=ss INPUT=10_1_eco_shift.odb OUTPUT=10_2_eco_setup.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_setup.log flow/eco.tcl
-	CORNERS=ff INPUT=10_2_eco_setup.odb OUTPUT=10_3_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_hold.log flow/eco.tcl
-	INPUT=10_3_eco_hold.odb OUTPUT=10_4_eco_route.odb $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_route.log flow/eco_route.tcl
-	INPUT=10_4_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
+	CORNERS=tt INPUT=9_final.odb OUTPUT=10_1_eco_clock.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_clock.log flow/eco_clock.tcl
+	CORNERS="ss ff" INPUT=10_1_eco_clock.odb OUTPUT=10_2_eco_shift.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_shift.log flow/eco_shift.tcl
+	CORNERS=ss INPUT=10_2_eco_shift.odb OUTPUT=10_3_eco_setup.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_setup.log flow/eco.tcl
+	CORNERS=ff INPUT=10_3_eco_setup.odb OUTPUT=10_4_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_hold.log flow/eco.tcl
+	INPUT=10_4_eco_hold.odb OUTPUT=10_5_eco_route.odb $(OPENROAD_RUN) -log $(BUILD)/10_5_eco_route.log flow/eco_route.tcl
+	INPUT=10_5_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb
 

@@ -1,0 +1,123 @@
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/eco_steps.tcl
+
+# First ECO step on the routed block: clock slew at the registers, against
+# sign-off's parasitics at the typical corner, where the clock slew limit
+# of 60 ps applies. A routed leaf wire can detour, so that its far
+# registers see a slew that the tree's estimate did not show. Each leaf net
+# with a clock pin over the target gets a second buffer, driven from the same
+# net as its own and placed among the pins over the target and the registers
+# nearer to them than to the buffer; those registers move to the new buffer,
+# so their latency stays that of a leaf buffer.
+if {$corners ne "tt"} {
+  error "eco_clock: run with CORNERS=tt, not $corners"
+}
+set spef $::env(SPEF_DIR)/TT.spef
+if {![file exists $spef]} {
+  error "eco_clock: $spef is missing, so sign-off has not extracted this layout"
+}
+
+set ::clock_tree_built 1
+load_design $build/$::env(INPUT)
+read_spef $spef
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# target in ps, below the limit by what a new route of the split nets may add
+set target 50.0
+if {[info exists ::env(CLOCK_SLEW_TARGET)]} {
+  set target $::env(CLOCK_SLEW_TARGET)
+}
+
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [tcl::mathfunc::max [$vertex slew rise max] [$vertex slew fall max]]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
+puts $report "clock pins over $target ps at TT, with sign-off parasitics"
+
+# pins over the target, by the net that clocks them
+set over [dict create]
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [pin_slew $pin]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew <= $target} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend over [[$iterm getNet] getName] $iterm
+  puts $report [format "  %-50s %6.1f ps" [get_full_name $pin] $slew]
+}
+puts $report "worst clock pin slew: [format %.1f $worst] ps, [dict size $over] nets to split"
+
+remove_fillers
+set before [cell_snapshot $block]
+set split {}
+set index 0
+dict for {name pins} $over {
+  set net [$block findNet $name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts $report "  $name: not driven by a buffer, left as it is"
+    continue
+  }
+  # registers nearer to a pin over the target than to the buffer move
+  set home [centre $driver]
+  set far [lmap iterm $pins {centre [$iterm getInst]}]
+  set moving {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set here [centre [$iterm getInst]]
+    set nearest [tcl::mathfunc::min {*}[lmap point $far {distance $here $point}]]
+    if {$nearest < [distance $here $home]} {
+      lappend moving $iterm
+    }
+  }
+  while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+  set new_net [odb::dbNet_create $block clknet_split_$index]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  set x 0
+  set y 0
+  foreach iterm $moving {
+    lassign [centre [$iterm getInst]] px py
+    incr x $px
+    incr y $py
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set box [$driver getBBox]
+  $buffer setLocation [expr {$x / [llength $moving] - [$box getDX] / 2}] \
+    [expr {$y / [llength $moving] - [$box getDY] / 2}]
+  $buffer setPlacementStatus PLACED
+  # the old wire still reaches the moved pins
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend split $name
+  puts $report "  $name: [llength $moving] of [expr {[llength [$net getITerms]] - 1 + [llength $moving]}] registers to clkbuf_split_$index"
+}
+
+legalize_changes $block $before
+set nets [unroute_changes $block $before]
+puts $report "\n[llength $split] nets split, $nets nets to route again"
+close $report
+write_db $build/$::env(OUTPUT)
