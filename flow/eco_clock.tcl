@@ -23,8 +23,11 @@ read_spef $spef
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# target in ps, below the limit by what a new route of the split nets may add
-set target 50.0
+# target in ps, 3 ps under the limit
+# Routing the ECO's changes reroutes the whole block from new global routes
+# (flow/eco_route.tcl), which moves other clock pins' slew by a few ps. A
+# split alone costs that full route, so only pins near the limit are taken.
+set target 57.0
 if {[info exists ::env(CLOCK_SLEW_TARGET)]} {
   set target $::env(CLOCK_SLEW_TARGET)
 }
