@@ -10,6 +10,27 @@ set build $::env(BUILD_DIR)
 set block [ord::get_db_block]
 
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
+
+# The detailed router can stop with DRT-1231 on a register pin that the
+# wires around it leave without an access point, on a net the edits did
+# not touch. The error reaches Tcl without the pin's name, so make runs
+# this session again with the pins that the log names in RIP_PINS, and
+# their nets' wires are taken out here before routing.
+if {[info exists ::env(RIP_PINS)]} {
+  foreach name [split [string trim $::env(RIP_PINS)] " "] {
+    if {$name eq ""} continue
+    # The router prints the database's name, escapes included.
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: $name, named by DRT-1231, has no net in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "wires of [$net getName] taken out: its pin $name had no access point (DRT-1231)"
+  }
+}
 set unrouted [llength [unrouted_nets $block]]
 puts $report "nets without wire after the edits: $unrouted"
 
@@ -27,29 +48,7 @@ if {$unrouted} {
   set_global_routing_layer_adjustment M5-M7 0.15
   global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
 
-  # The detailed router can stop with DRT-1231 on a register pin that the
-  # wires around it leave without an access point, on a net the edits did
-  # not touch. That net's wires are taken out too and the route runs again,
-  # at most three times.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt} message]} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> name]} {
-      error "eco_route: detailed routing stopped: $message"
-    }
-    # The router prints the database's name, escapes included.
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_route: detailed routing stopped on $name, which has no net: $message"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $report "detailed routing stopped on $name (DRT-1231); wires of [$net getName] taken out, attempt [expr {$attempt + 1}]"
-  }
+  detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
   puts $report "router violations: [detailed_route_num_drvs]"
 }
 

@@ -48,7 +48,44 @@ unset_case_analysis $test_ports
 set slew_misses [sta::max_slew_violation_count]
 puts $report "\nslew misses with sign-off parasitics: $slew_misses"
 if {$slew_misses} {
-  repair_design
+  # An RVT driver is taken to LVT first: same footprint and pins, so no
+  # wire changes and the block needs no new route. Buffers come only where
+  # that is not enough.
+  set violators [open $build/slew_violators.rpt w]
+  close $violators
+  sta::redirect_file_begin $build/slew_violators.rpt
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set violators [open $build/slew_violators.rpt]
+  set pins {}
+  foreach line [split [read $violators] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  close $violators
+  foreach name $pins {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts $report "  $name: not found in the database, left to repair_design"
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L lvt]} continue
+      set lvt_master [[ord::get_db] findMaster $lvt]
+      if {$lvt_master eq "NULL"} continue
+      $inst swapMaster $lvt_master
+      puts $report "  $name: driver [$inst getName] from $master to $lvt"
+    }
+  }
+  set slew_misses [sta::max_slew_violation_count]
+  puts $report "slew misses after the threshold swaps: $slew_misses"
+  if {$slew_misses} {
+    repair_design
+  }
 }
 set_case_analysis 1 $test_ports
 set_case_analysis 0 $test_enables

@@ -7,11 +7,19 @@ proc cell_snapshot {block} {
   return $cells
 }
 
+# cell family of a master, without its threshold voltage
+# The kit's LVT, RVT and SLVT cells of one family share footprint and pins,
+# so a swap between them moves no cell and changes no wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
+
 # legalization of new and resized cells alone
 proc legalize_changes {block before} {
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] \
-        && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        && [footprint [lindex [dict get $before [$inst getName]] 0]] eq [footprint [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -25,14 +33,16 @@ proc legalize_changes {block before} {
 }
 
 # wires of the nets on new, resized or moved cells
-# They are routed again in the ECO's last session. Returns the number of nets.
+# They are routed again in the ECO's last session; a swap of threshold
+# voltage alone keeps them. Returns the number of nets.
 proc unroute_changes {block before} {
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
       lassign [dict get $before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]] \
+          && $location eq [$inst getLocation]} continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
