@@ -108,3 +108,13 @@ before the clock tree.
      - 0 (router), 0 judged by the deck
      - 8,107 (cells)
      - IR, opens, ports, slew and scan hold mended; one clock pin over at TT
+   * - `R10 <R10_third_pass.rst>`_
+     - ``72579dc``
+     - GDS, ECO, whole sign-off, from an empty build folder
+     - +15.8 (SS, extracted)
+     - 0
+     - +4.2 (FF, functional), -1.0 (FF, shift, one endpoint)
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 8,088 (cells)
+     - ``rtl`` and clock slew met; array mapping in synthesis, clock-slew ECO

@@ -9,7 +9,7 @@ direction, an LTSSM emulation with U1 and U2, and 48 configuration
 registers. CLK_PB, the on-block divide-by-2, runs the buffers and CRCs. It
 is one flat block of about 44,000 logic cells and 16 register-file macros.
 
-![Routed block after the ECO, run R09](runs/R09_final.png)
+![Routed block after the ECO, run R10](runs/R10_final.png)
 
 The specification starts at [doc/specification.rst](doc/specification.rst);
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
@@ -18,87 +18,98 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 Figures name the run in [runs/](runs/README.rst) and the commit that made
 them. Sign-off figures come from the whole sign-off run on the ECO's
-layout, `10_eco`, made by `make signoff` at `005490d` (run R09, recorded in
-`runs/signoff.csv`) on the RTL of `b23449b`.
+layout, `10_eco`, made by `make signoff SIGNOFF_FLAGS=--record` started in
+an empty build folder at `72579dc` and, after it stopped in the ECO's
+routing session, called again at `e65484d`, which went on from the ECO
+(run R10, recorded in `runs/signoff.csv`), on the RTL of `6f0d4cc`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R09 |
-| Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R09 |
-| LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, R09 |
-| Setup, SS corner, extracted | slack at least 0 | +16.5 ps (functional, `tp_rx.wr_ptr[1]` to `quiet_ll`); TT +251.6, FF +325.7 | sign-off, R09 |
-| Hold, FF corner, extracted | slack at least 0 | +5.9 ps in both modes (`tp_rx.stage_word[2][12]` to `tp_rx.wr_ptr[2]`, a chain link); SS +39.2, TT +19.3 | sign-off, R09 |
-| Skew at crossing registers and macro pins | at most 80 ps | 63.2 / 58.9 / 59.0 ps at SS / TT / FF | `make check-clocks`, R09 |
-| Skew within each domain | at most 80 ps | at most 50.8 ps (CLK_LL, SS) | `make check-clocks`, R09 |
-| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 302.3 / 309.0 / 305.6 ps at SS | `make check-clocks`, R09 |
-| Clock pin slew at TT | at most 60 ps | 74.6 ps at 1 of 9,284 pins (open) | sign-off, R09 |
-| Idle power against the workload | at most 15% | 5.0% (3.98 against 79.2 mW, TT) | `make idle-power`, R09 |
-| SLVT share | at most 32% of cells | 3.2% (1,678 of 51,740) | `make check-slvt`, R09 |
-| Starting utilization | 54% | 53.5% at the floorplan, 60.6% routed | `make check-utilization`, R09 |
-| Static IR drop | at most 2% per rail | 1.24% on VDD, 0.99% on VSS | sign-off, R09 |
-| DRC, LVS | clean | DRC clean (deck on 44 of 216 windows), LVS trace clean | sign-off, R09 |
-| Cells as placed | about 50,000 | 44,086 synthesized at `BUFFER_LANES` = 16; 51,740 routed with clock tree and repair buffers | sign-off `size`, R09 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 (open) | R04, R09 |
-| RTL coverage | 90% of lines and of branches | 96.2% of lines, 95.9% of branches | sign-off `coverage`, R09 |
+| Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R10 |
+| Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R10 |
+| LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, R10 |
+| Setup, SS corner, extracted | slack at least 0 | +15.8 ps (functional, `tp_rx.rd_ptr[1]` to `quiet_ll`); TT +238.9, FF +317.6 | sign-off, R10 |
+| Hold, FF corner, extracted | slack at least 0 | functional +4.2 ps (`encap.prev_chunk[53]` to `encap.prev_chunk[26]`, a chain link); shift mode -1.0 ps at 1 of 19,531 endpoints (`scan_in[3]`, open); SS +29.5, TT +11.6 in shift mode | sign-off, R10 |
+| Skew at crossing registers and macro pins | at most 80 ps | 53.6 / 54.1 / 58.9 ps at SS / TT / FF | `make check-clocks`, R10 |
+| Skew within each domain | at most 80 ps | at most 42.8 ps (CLK_PB, SS) | `make check-clocks`, R10 |
+| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 302.1 / 310.3 / 303.6 ps (TP / PB / LL) at SS | `make check-clocks`, R10 |
+| Clock pin slew at TT | at most 60 ps | 29.7 ps at worst, 0 of 9,208 pins over | sign-off, R10 |
+| Idle power against the workload | at most 15% | 5.0% (3.98 against 79.7 mW, TT) | `make idle-power`, R10 |
+| SLVT share | at most 32% of cells | 3.1% (1,621 of 51,627) | `make check-slvt`, R10 |
+| Starting utilization | 54% | 53.4% at the floorplan, 60.5% routed | `make check-utilization`, R10 |
+| Static IR drop | at most 2% per rail | 1.24% on VDD, 0.99% on VSS | sign-off, R10 |
+| DRC, LVS | clean | DRC clean (deck, 258 rules), LVS trace clean | sign-off, R10 |
+| Cells as placed | about 50,000 | 44,046 synthesized at `BUFFER_LANES` = 16; 51,627 routed with clock tree and repair buffers | sign-off `size`, R10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 (open) | R04, R10 |
+| RTL coverage | 90% of lines and of branches | 96.3% of lines, 96.1% of branches | sign-off `coverage`, R10 |
 
 ## Status
 
-RTL freeze: the RTL is frozen at `b23449b`, the last commit that changed
-`rtl/` or `design.json`. From here an RTL change needs a reason from a
-report, a review or a failing test. The die outline is fixed at
+RTL freeze: the RTL was frozen at `b23449b`. One change came after
+freeze, `6f0d4cc` (the constant 16-lane term of `encap.token1_complete`
+moved to the row-FIFO write advance, beside the synthesis change that
+maps register arrays and case tables to flops), with the `rtl` report of
+runs R08 and R09 as its reason. From here an RTL change needs a reason
+from a report, a review or a failing test. The die outline is fixed at
 177.12 by 112.32 um (core 172.80 by 108.00 um), from the 54% starting
 utilization and the 1.6 to 1 aspect.
 
 Closed: the specification and review table, the two Murphi models of the
 header retry protocol (`make model`), the RTL of every unit, the
 self-checking testbench (all twelve runs pass on the RTL and on both
-netlists, 96.2% line and 95.9% branch coverage, in CI), the constraints of
+netlists, 96.3% line and 96.1% branch coverage on the RTL of `6f0d4cc`, in CI), the constraints of
 both modes, and the flow to GDS, the scripted ECO and the whole sign-off
-run (R08 from an empty build folder, R09 again from the power grid). Setup and hold
-are met in both modes at SS, TT and FF with extracted parasitics, and
-slew, capacitance, IR drop, DRC, LVS, routing, parasitics, equivalence
-with the synthesized netlist, crossings and gate-level simulation pass.
-The three clock trees meet at a common latency near 280 ps at SS with at
-most 63.2 ps of spread across crossing registers and macro pins. The own
-checks pass on the ECO's layout, and sign-off's `faults` check plants a
-bad input for each.
+run, which R10 ran from an empty build folder (in three calls of
+`make signoff`, below).
+Setup is met in both modes at SS, TT and FF with extracted parasitics,
+and hold everywhere but at one shift-mode endpoint at FF (open below);
+the final netlist matches the RTL (`rtl`), and clock slew (38.5 ps at
+worst at TT before the ECO), slew, capacitance, IR drop, DRC, LVS,
+routing, parasitics, equivalence with the synthesized netlist, crossings
+and gate-level simulation pass. The three clock trees meet at a common
+latency near 285 ps at SS with at most 58.9 ps of spread across crossing
+registers and macro pins. The own checks pass on the ECO's layout, and
+sign-off's `faults` check plants a bad input for each.
 
-Open, each with its figure and cause in `signoff/pending` and run R09:
+Open, each with its figure and cause in `signoff/pending` and run R10:
 
-- Clock pin slew at TT: 74.6 ps against 60 ps at one of 9,284 clock pins
-  (`encap.carry[23]_reg`), the far register of a leaf net that spreads
-  21 um around its buffer. Moving the leaf buffers to their registers
-  cleared the six R08 pins. This one needs the leaf clusters limited in
-  extent, and a new pass from the clock tree.
-- The final netlist against the RTL (`rtl`): Yosys's memory pass folds
-  ordinary registers into the read ports of small register arrays and of
-  case tables that it maps as ROMs, and widens `decap.parsed_count`, so
-  those registers lose their partners. Mapping the arrays and tables to
-  flops before the generic passes, and taking the constant 16-lane term
-  out of `encap.token1_complete`, passed the `rtl` check on a synthesized
-  netlist in a scratch run. That change is an RTL change after freeze,
-  with this report as its reason, and needs a new pass from synthesis; it
-  has not been through layout.
 - Mutants: 25 of 30 over all modules against 26. Three attempts (R02,
-  R04, R09) leave five survivors. Four change no port, and the fifth
-  delays the U2-exit LFPS by one CLK_LL cycle in a rare sequence whose
-  latency the specification does not fix, so no test derived from the
-  specification catches it.
+  R04, R09) leave five survivors, the same five on the RTL of `6f0d4cc`.
+  Four change no port, and the fifth delays the U2-exit LFPS by one
+  CLK_LL cycle in a rare sequence whose latency the specification does
+  not fix, so no test derived from the specification catches it.
 - The locked limits state 100,000 cells, the ceiling, where the
   specification plans about 50,000 (`cells_limit`).
-- The ECO's routing step has no answer yet to DRT-1231 (a pin without
-  access point), which stopped one ECO route in R09 on a net that the ECO
-  had not touched. The ECO now repairs slew only where the extracted
-  parasitics show a miss, and it changed nothing on this layout.
+- Shift-mode hold at FF: -1.0 ps at one of 19,531 endpoints
+  (`scan_in[3]` to `encap.fifo_rows[3][116]_reg/SI`). The ECO's
+  shift-mode session read its worst shift-mode hold as +4.2 ps and added
+  nothing; where its port budget or latency differs from sign-off's on
+  this path is not yet traced. A hold buffer there costs a full detailed
+  route of the block (below), which R10 did not run.
+- `make signoff` from an empty build folder has reached GDS, the ECO and
+  the whole run, but not in one call: the first stopped in the ECO's
+  routing session on DRT-1231; the second, after the ECO change of
+  `e65484d`, went on from the ECO, and its whole run was stopped at the
+  shift-mode hold miss so that the miss's pending row could be added; a
+  third call found every stage current and ran the whole run.
 
-The whole sign-off run on `10_eco` (R09) ended SIGNOFF OPEN with 26
-checks passed and three open (clocks, rtl, mutants), each on a row of
-`signoff/pending`. It ran inside `make signoff SIGNOFF_FLAGS=--record`
-(rc 0), which found the stages up to the ECO's layout current: they had
-been built in the same pass by `make grt`, `make finish` and `make eco`
-from the same flow files, since each stage checks its inputs' content.
-A cold `make signoff` from an empty build folder in one command has not
-been timed. The design is not signed off.
+Weaknesses known and not mended: any cell that the ECO adds or moves
+costs a full detailed route of the block, since the routing session
+routes every net again from new global routes (R10: one slew buffer cost
+58 minutes of routing before DRT-1231 stopped it; slew is now mended by
+threshold swaps first, which need no route); the DRT-1231 retry that make
+runs has been checked with a stand-in command only, not in a real route;
+the CRC logic is written
+separately in four units; counter 20 can undercount a burst of four or
+more malformed one-word packets inside one CLK_LL cycle; the bench's hub
+model would count counters 24/25 wrongly across a Recovery with queued
+downstream headers (no run does that); `flow/scan.tcl` and `flow/cts.tcl`
+each define small database helper procedures of the same shape.
+
+The whole sign-off run on `10_eco` (R10) ended SIGNOFF OPEN with 27
+checks passed and two open (slack, mutants), each on a row of
+`signoff/pending`; `rtl` and `clocks` pass. The design is not signed
+off.
 
 ## Building and testing
 
@@ -110,14 +121,18 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `382742b` took 1,271 s for `make ci` while
-other runs shared the machine.
+check. A clean checkout of `72579dc` took 2,071 s for `.ci/run` while a
+detailed route shared the machine.
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees
 and repair, global and detailed route, fill, GDS and parasitics), has
 sign-off extract the routed layout, runs the scripted ECO on it
-(`make eco`: port buffers, slew and shift-mode hold, setup at SS and hold
-at FF against sign-off's parasitics, then routing of what changed), and
+(`make eco`: leaf clock nets split where a clock pin reads over 57 ps at
+TT, port buffers, slew (an RVT driver taken to LVT first, buffers only
+where that is not enough) and shift-mode hold, setup at SS and hold at
+FF, all against sign-off's parasitics, then routing of what changed,
+run again by make with the named net's wires taken out if the router
+stops on DRT-1231), and
 then runs the whole `signoff run signoff/u3a.toml` on
 the ECO's layout while the hand-off views (`make views`: abstract LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in
@@ -126,9 +141,11 @@ checks are `make four-state`, `make scan-shift`, `make check-clocks`
 (skew and insertion delay at SS, TT and FF), `make check-slvt`,
 `make check-utilization` and `make idle-power`; sign-off's `faults` check
 plants a bad input for each of them (`tests/faults/`) and requires it to
-fail. In R09 the stages from the power grid to the whole run took about
-3 h 10 min of run time, of which detailed routing took 1 h 23 min at 12
-threads and the whole sign-off run about 50 minutes at 8 cores.
+fail. In R10, from an empty build folder, the stages from synthesis to
+the ECO's start took 2 h 38 min, of which detailed routing took 1 h 49 min at 12 threads (other runs shared the
+machine for its first hour); the second call's extraction, ECO without a
+route and finishing step took 13 minutes, and the whole sign-off run
+about 53 minutes at 8 cores.
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make model` (the Murphi models, outside CI).
