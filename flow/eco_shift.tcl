@@ -51,8 +51,6 @@ if {$slew_misses} {
   # An RVT driver is taken to LVT first: same footprint and pins, so no
   # wire changes and the block needs no new route. Buffers come only where
   # that is not enough.
-  set violators [open $build/slew_violators.rpt w]
-  close $violators
   sta::redirect_file_begin $build/slew_violators.rpt
   report_check_types -max_slew -violators
   sta::redirect_file_end
