@@ -3,24 +3,15 @@ source [file dirname [info script]]/eco_steps.tcl
 
 # One corner a session, as in the repair passes: hold at the fast corner,
 # setup at the slow one, each against sign-off's own parasitics.
-if {[llength $corners] != 1} {
-  error "eco: run with CORNERS set to one corner, not $corners"
-}
-set corner [lindex $corners 0]
-set spef $::env(SPEF_DIR)/[string toupper $corner].spef
-if {![file exists $spef]} {
-  error "eco: $spef is missing, so sign-off has not extracted this layout"
-}
-
-set ::clock_tree_built 1
-load_design $build/$::env(INPUT)
-read_spef $spef
+load_routed $build/$::env(INPUT)
+set corner $corners
 
 set block [ord::get_db_block]
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 puts $report "before the ECO at $corner, with sign-off parasitics"
 slack_table $report
 
+eco_global_route_start
 remove_fillers
 set before [cell_snapshot $block]
 if {$corner eq "ff"} {
@@ -31,6 +22,7 @@ if {$corner eq "ff"} {
 }
 legalize_changes $block $before
 set nets [unroute_changes $block $before]
+eco_global_route_end
 
 puts $report "\nafter the ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $nets nets to route again"
 slack_table $report

@@ -12,21 +12,14 @@ source [file dirname [info script]]/eco_steps.tcl
 if {$corners ne "tt"} {
   error "eco_clock: run with CORNERS=tt, not $corners"
 }
-set spef $::env(SPEF_DIR)/TT.spef
-if {![file exists $spef]} {
-  error "eco_clock: $spef is missing, so sign-off has not extracted this layout"
-}
-
-set ::clock_tree_built 1
-load_design $build/$::env(INPUT)
-read_spef $spef
+load_routed $build/$::env(INPUT)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # target in ps, 3 ps under the limit
-# Routing the ECO's changes reroutes the whole block from new global routes
-# (flow/eco_route.tcl), which moves other clock pins' slew by a few ps. A
-# split alone costs that full route, so only pins near the limit are taken.
+# The detailed route of the ECO's changes also moves neighbouring wires,
+# which changes other clock pins' slew by a few ps, so only pins near the
+# limit are taken.
 set target 57.0
 if {[info exists ::env(CLOCK_SLEW_TARGET)]} {
   set target $::env(CLOCK_SLEW_TARGET)
@@ -62,6 +55,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $report "worst clock pin slew: [format %.1f $worst] ps, [dict size $over] nets to split"
 
+eco_global_route_start
 remove_fillers
 set before [cell_snapshot $block]
 set split {}
@@ -121,6 +115,7 @@ dict for {name pins} $over {
 
 legalize_changes $block $before
 set nets [unroute_changes $block $before]
+eco_global_route_end
 puts $report "\n[llength $split] nets split, $nets nets to route again"
 close $report
 write_db $build/$::env(OUTPUT)

@@ -2,35 +2,24 @@ source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/eco_steps.tcl
 source [file dirname [info script]]/ports.tcl
 
-# First ECO step on the routed block, against sign-off's parasitics: port
-# buffers, slew, and hold on the scan paths in shift mode. Shift mode has no
-# generated clock, so both corners are loaded together here.
-foreach corner $corners {
-  set spef $::env(SPEF_DIR)/[string toupper $corner].spef
-  if {![file exists $spef]} {
-    error "eco_shift: $spef is missing, so sign-off has not extracted this layout"
-  }
-}
-
+# ECO step on the routed block in shift mode, against sign-off's parasitics,
+# one corner a session as sign-off times them: port buffers, slew, and hold
+# on the scan paths.
 set ::env(SDC) "constraints/u3a.shift.sdc constraints/u3a.scan.sdc"
-set ::clock_tree_built 1
-load_design $build/$::env(INPUT)
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF_DIR)/[string toupper $corner].spef
-}
 
 # OpenSTA passes no edge through a clock gate whose test enable is held at
 # 1, which would leave most registers unclocked in shift mode. The gates'
-# test enables are held at 0 here instead, and the gates pass the clock
-# under their functional enables.
+# test enables are held at 0 here instead, before the constraints are read,
+# and the gates pass the clock under their functional enables.
+load_routed $build/$::env(INPUT) 1
 set block [ord::get_db_block]
 set test_enables [clock_gate_test_enables]
-set_case_analysis 0 $test_enables
 
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 puts $report "before the shift-mode ECO at $corners, with sign-off parasitics"
 slack_table $report
 
+eco_global_route_start
 remove_fillers
 set before [cell_snapshot $block]
 
@@ -96,6 +85,7 @@ repair_timing -hold -hold_margin 2
 
 legalize_changes $block $before
 set nets [unroute_changes $block $before]
+eco_global_route_end
 
 puts $report "\nafter the shift-mode ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $nets nets to route again"
 slack_table $report

@@ -70,3 +70,69 @@ proc unrouted_nets {block} {
   }
   return $nets
 }
+
+# routed checkpoint with sign-off's parasitics at the session's one corner
+# Read in sign-off's order: parasitics, constraints, parasitics again. The
+# port budgets count from a reference register that at_mean_arrival picks
+# while the constraints are read, from the arrivals of that moment at the
+# corners loaded. Sign-off picks it one corner a session with its parasitics
+# read; a session that read the constraints first, or loaded two corners,
+# timed the scan inputs against another register (R10: +4.2 ps of shift-mode
+# hold at FF where sign-off read -1.0 ps at scan_in[3]).
+# With ungate set, the clock gates' test enables are held at 0 before the
+# constraints are read: OpenSTA passes no edge through a gate whose test
+# enable is at 1, and the registers behind the gates would be left out of
+# the mean arrival, which sign-off counts them in (R10's layout: the shift
+# session then picked tp_tx.control_credits[0]_reg, and read +8.3 ps at
+# scan_in[3]; with the gates clocked it picked sign-off's register and read
+# -0.99 ps, as sign-off did).
+proc load_routed {checkpoint {ungate 0}} {
+  global corners platform
+  if {[llength $corners] != 1} {
+    error "load_routed: one corner a session, not $corners"
+  }
+  set spef $::env(SPEF_DIR)/[string toupper $corners].spef
+  if {![file exists $spef]} {
+    error "load_routed: $spef is missing, so sign-off has not extracted this layout"
+  }
+  read_db $checkpoint
+  if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  read_spef $spef
+  if {$ungate} {
+    set_case_analysis 0 [clock_gate_test_enables]
+  }
+  set ::clock_tree_built 1
+  set sdc_files constraints/u3a.func.sdc
+  if {[info exists ::env(SDC)]} {
+    set sdc_files $::env(SDC)
+  }
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+  # loads set by the constraints count only once the parasitics are read again
+  read_spef $spef
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+}
+
+# global routing of an ECO session's edits, in that session
+# The incremental global router follows the edits from its start and routes
+# the nets they touch at its end, against the routed block's usage; the
+# guides go into the database, where the ECO's detailed route finds them.
+# A whole new global route instead gave every net new guides, and the
+# detailed router then worked the whole block again (about an hour).
+proc eco_global_route_start {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -start_incremental
+}
+
+proc eco_global_route_end {} {
+  global_route -end_incremental
+}

@@ -57,10 +57,12 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.inputs
 
 finish: $(BUILD)/9_final.odb
 
-# scripted ECO on the routed block, from sign-off's parasitics of 9_final:
-# clock slew at the typical corner, port buffers, slew and the chains' hold
-# in shift mode at both corners, functional setup at the slow corner and hold
-# at the fast one, then routing of what changed
+# scripted ECO on the routed block, from sign-off's parasitics of 9_final,
+# one corner a session as sign-off times them: clock slew at the typical
+# corner; port buffers, slew and the chains' hold in shift mode at the slow
+# corner, then at the fast one; functional setup at the slow corner and hold
+# at the fast one. Each session routes its edits globally; the last one
+# routes them in detail.
 ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
@@ -69,20 +71,22 @@ $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	CORNERS=tt INPUT=9_final.odb OUTPUT=10_1_eco_clock.odb SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_1_eco_clock.log flow/eco_clock.tcl
-	CORNERS="ss ff" INPUT=10_1_eco_clock.odb OUTPUT=10_2_eco_shift.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_shift.log flow/eco_shift.tcl
-	CORNERS=ss INPUT=10_2_eco_shift.odb OUTPUT=10_3_eco_setup.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_setup.log flow/eco.tcl
-	CORNERS=ff INPUT=10_3_eco_setup.odb OUTPUT=10_4_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
-	  $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_hold.log flow/eco.tcl
+	CORNERS=ss INPUT=10_1_eco_clock.odb OUTPUT=10_2_eco_shift_ss.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_2_eco_shift_ss.log flow/eco_shift.tcl
+	CORNERS=ff INPUT=10_2_eco_shift_ss.odb OUTPUT=10_3_eco_shift_ff.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_3_eco_shift_ff.log flow/eco_shift.tcl
+	CORNERS=ss INPUT=10_3_eco_shift_ff.odb OUTPUT=10_4_eco_setup.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_setup.log flow/eco.tcl
+	CORNERS=ff INPUT=10_4_eco_setup.odb OUTPUT=10_5_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_5_eco_hold.log flow/eco.tcl
 	pins=; for attempt in 1 2 3; do \
-	  RIP_PINS="$$pins" INPUT=10_4_eco_hold.odb OUTPUT=10_5_eco_route.odb \
-	    $(OPENROAD_RUN) -log $(BUILD)/10_5_eco_route.log flow/eco_route.tcl && break; \
-	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD)/10_5_eco_route.log); \
+	  RIP_PINS="$$pins" INPUT=10_5_eco_hold.odb OUTPUT=10_6_eco_route.odb \
+	    $(OPENROAD_RUN) -log $(BUILD)/10_6_eco_route.log flow/eco_route.tcl && break; \
+	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD)/10_6_eco_route.log); \
 	  if [ -z "$$new" ] || [ $$attempt = 3 ]; then exit 1; fi; \
 	  pins="$$pins $$new"; \
 	done
-	INPUT=10_5_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
+	INPUT=10_6_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb
 
