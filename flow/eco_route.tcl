@@ -6,7 +6,7 @@ source [file dirname [info script]]/eco_steps.tcl
 # database, and the detailed router reads them from there. A net without
 # guides would mean an edit that the incremental global router did not see:
 # the whole block is then routed globally again, with the flow's settings,
-# as the ECO did before (which cost a detailed route of the whole block).
+# as the ECO did before.
 read_db $::env(BUILD_DIR)/$::env(INPUT)
 set build $::env(BUILD_DIR)
 set block [ord::get_db_block]
@@ -17,7 +17,10 @@ set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 # wires around it leave without an access point, on a net the edits did
 # not touch. The error reaches Tcl without the pin's name, so make runs
 # this session again with the pins that the log names in RIP_PINS, and
-# their nets' wires are taken out here before routing.
+# their nets' wires are taken out here before routing. In R11 the first
+# session stopped on config_unit.read_dw0[17]_reg/SE in the third pass;
+# the second, with that net's wires out, passed it and stopped on another
+# scan enable pin (encap.seg_length[2]_reg/SE) in its third pass.
 if {[info exists ::env(RIP_PINS)]} {
   foreach name [split [string trim $::env(RIP_PINS)] " "] {
     if {$name eq ""} continue

@@ -121,9 +121,11 @@ proc load_routed {checkpoint {ungate 0}} {
 # global routing of an ECO session's edits, in that session
 # The incremental global router follows the edits from its start and routes
 # the nets they touch at its end, against the routed block's usage; the
-# guides go into the database, where the ECO's detailed route finds them.
-# A whole new global route instead gave every net new guides, and the
-# detailed router then worked the whole block again (about an hour).
+# guides go into the database, where the ECO's detailed route finds them,
+# and every other net keeps its guides. The detailed router still passes
+# over the whole block: in R11, one hold buffer cost 27 minutes a pass at
+# 12 threads, with 712 violations after the first, as after R10's whole
+# new global route (710).
 proc eco_global_route_start {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.45
