@@ -118,3 +118,13 @@ before the clock tree.
      - 0 (router), 0 judged by the deck
      - 8,088 (cells)
      - ``rtl`` and clock slew met; array mapping in synthesis, clock-slew ECO
+   * - `R11 <R11_fourth_pass.rst>`_
+     - ``2543953``, ECO at ``530709c``
+     - ECO route (stopped twice on DRT-1231, third attempt stopped unfinished); no whole sign-off run
+     - +15.8 (SS, extracted, ``9_final``)
+     - 0
+     - -1.0 (FF, shift, ``9_final``; one hold buffer added, not routed)
+     - 0
+     - 0 (router, ``9_final``)
+     - as R10 (``9_final`` equal to R10's)
+     - ECO timed one corner a session in sign-off's order: shift-mode hold cause traced; an ECO route costs an hour and can stop

@@ -22,6 +22,10 @@ layout, `10_eco`, made by `make signoff SIGNOFF_FLAGS=--record` started in
 an empty build folder at `72579dc` and, after it stopped in the ECO's
 routing session, called again at `e65484d`, which went on from the ECO
 (run R10, recorded in `runs/signoff.csv`), on the RTL of `6f0d4cc`.
+Run R11, one `make signoff` from an empty build folder with the ECO of
+`530709c`, made the same `9_final` again but stopped in the ECO's routing
+session, so it has no sign-off figures of its own; the ECO on main
+(from `6fec589`) has not yet made a layout that sign-off has judged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -71,7 +75,7 @@ latency near 285 ps at SS with at most 58.9 ps of spread across crossing
 registers and macro pins. The own checks pass on the ECO's layout, and
 sign-off's `faults` check plants a bad input for each.
 
-Open, each with its figure and cause in `signoff/pending` and run R10:
+Open, each with its figure and cause in `signoff/pending` and runs R10 and R11:
 
 - Mutants: 25 of 30 over all modules against 26. Three attempts (R02,
   R04, R09) leave five survivors, the same five on the RTL of `6f0d4cc`.
@@ -81,24 +85,31 @@ Open, each with its figure and cause in `signoff/pending` and run R10:
 - The locked limits state 100,000 cells, the ceiling, where the
   specification plans about 50,000 (`cells_limit`).
 - Shift-mode hold at FF: -1.0 ps at one of 19,531 endpoints
-  (`scan_in[3]` to `encap.fifo_rows[3][116]_reg/SI`). The ECO's
-  shift-mode session read its worst shift-mode hold as +4.2 ps and added
-  nothing; where its port budget or latency differs from sign-off's on
-  this path is not yet traced. A hold buffer there costs a full detailed
-  route of the block (below), which R10 did not run.
+  (`scan_in[3]` to `encap.fifo_rows[3][116]_reg/SI`, R10). Cause traced
+  in R11: the scan ports' budgets count from the register nearest the
+  mean clock arrival, picked when the constraints are read, and R10's ECO
+  picked it with SS and FF loaded together, before the parasitics and
+  with the registers behind the clock gates unclocked. The ECO now loads
+  one corner a session in sign-off's order with the gates clocked
+  (`6fec589`), reads sign-off's -0.99 ps there and adds one hold buffer,
+  but R11's detailed route of that buffer stopped twice on DRT-1231 and
+  its third attempt was stopped unfinished, so no sign-off run has judged
+  the fix.
 - `make signoff` from an empty build folder has reached GDS, the ECO and
-  the whole run, but not in one call: the first stopped in the ECO's
-  routing session on DRT-1231; the second, after the ECO change of
-  `e65484d`, went on from the ECO, and its whole run was stopped at the
-  shift-mode hold miss so that the miss's pending row could be added; a
-  third call found every stage current and ran the whole run.
+  the whole run, but not in one call: in R10 the first call stopped in
+  the ECO's routing session on DRT-1231 and two more calls were needed;
+  in R11 the one call stopped there again (two DRT-1231 stops, the third
+  attempt stopped unfinished).
 
 Weaknesses known and not mended: any cell that the ECO adds or moves
-costs a full detailed route of the block, since the routing session
-routes every net again from new global routes (R10: one slew buffer cost
-58 minutes of routing before DRT-1231 stopped it; slew is now mended by
-threshold swaps first, which need no route); the DRT-1231 retry that make
-runs has been checked with a stand-in command only, not in a real route;
+costs a detailed router pass over the whole block, about 27 minutes a
+pass at 12 threads, although only the changed nets get new global routes
+(R11: 712 and 692 violations after the first two passes, then a stop on
+DRT-1231 at the third, twice); the make-level DRT-1231 retry worked in
+R11 (the second attempt passed the first stop's pin) but met a new pin
+each time; the flow's own shift-mode repair after the tree still picks
+the scan ports' reference register before it clocks the gates, so only
+the ECO times the scan ports as sign-off does;
 the CRC logic is written
 separately in four units; counter 20 can undercount a burst of four or
 more malformed one-word packets inside one CLK_LL cycle; the bench's hub
@@ -121,18 +132,20 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `72579dc` took 2,071 s for `.ci/run` while a
-detailed route shared the machine.
+check. A clean checkout of `530709c` took 1,703 s for `.ci/run`, at low
+priority beside a detailed route (`72579dc`: 2,071 s).
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees
 and repair, global and detailed route, fill, GDS and parasitics), has
 sign-off extract the routed layout, runs the scripted ECO on it
-(`make eco`: leaf clock nets split where a clock pin reads over 57 ps at
-TT, port buffers, slew (an RVT driver taken to LVT first, buffers only
-where that is not enough) and shift-mode hold, setup at SS and hold at
-FF, all against sign-off's parasitics, then routing of what changed,
-run again by make with the named net's wires taken out if the router
-stops on DRT-1231), and
+(`make eco`, one corner a session, each reading sign-off's parasitics,
+the constraints and the parasitics again, as sign-off does: leaf clock
+nets split where a clock pin reads over 57 ps at TT; port buffers, slew
+(an RVT driver taken to LVT first, buffers only where that is not
+enough) and shift-mode hold at SS, then at FF; setup at SS and hold at
+FF; each session routes its edits globally, and the last one routes
+them in detail, run again by make with the named net's wires taken out
+if the router stops on DRT-1231), and
 then runs the whole `signoff run signoff/u3a.toml` on
 the ECO's layout while the hand-off views (`make views`: abstract LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in
@@ -145,7 +158,10 @@ fail. In R10, from an empty build folder, the stages from synthesis to
 the ECO's start took 2 h 38 min, of which detailed routing took 1 h 49 min at 12 threads (other runs shared the
 machine for its first hour); the second call's extraction, ECO without a
 route and finishing step took 13 minutes, and the whole sign-off run
-about 53 minutes at 8 cores.
+about 53 minutes at 8 cores. In R11 the same stages took 2 h 19 min
+(detailed routing 1 h 42 min), the ECO's five editing sessions 10
+minutes, and each attempt of its routing session about an hour before
+it stopped.
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make model` (the Murphi models, outside CI).
