@@ -166,11 +166,35 @@ Still open
 
 * Shift-mode hold at FF, -1.0 ps at one endpoint (R10's figure; the
   cause is traced and the ECO buffers it, but the route of that buffer
-  did not finish). Next: a fix that needs no route (the capture side's
-  clock gate ``_65443_``, an RVT ``ICGx2``, taken to LVT would bring its
-  registers' clock a few ps earlier; its setup and skew effect must be
-  timed first), or an ECO route that takes out the wires near every
-  pin without an access point before the first pass.
+  did not finish). A fix that needs no route was timed on R10's
+  ``10_eco`` with sign-off's parasitics of it, in sessions loaded as the
+  ECO now loads them: the capture side's clock gate ``_65443_``
+  (``ICGx2_ASAP7_75t_R``, driving the one buffer ahead of the
+  endpoint's leaf) taken to its LVT or SLVT twin, which has the same
+  footprint.
+
+  .. list-table:: ``scan_in[3]`` to ``encap.fifo_rows[3][116]_reg/SI``, hold slack (ps)
+     :header-rows: 1
+
+     * - ``_65443_``
+       - shift, FF
+       - shift, SS
+     * - RVT (R10)
+       - -0.99
+       - +29.49
+     * - LVT
+       - +1.86
+       - +37.09
+     * - SLVT
+       - +3.65
+       - +41.84
+
+  The three worst functional setup endpoints at SS and FF and the three
+  worst functional hold endpoints at FF did not change; a full slack
+  table, the clock skew check and sign-off have not been run on it. Next:
+  an ECO step that takes the capture clock path's RVT cells to a faster
+  twin before adding hold buffers, judged by a whole sign-off run; and an
+  ECO route that does not stop on DRT-1231.
 * ``make signoff`` from an empty build folder has still not reached the
   whole run in one call.
 * The flow's own shift-mode repair after the tree (``flow/repair.tcl``
