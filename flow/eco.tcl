@@ -11,7 +11,6 @@ set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 puts $report "before the ECO at $corner, with sign-off parasitics"
 slack_table $report
 
-eco_global_route_start
 remove_fillers
 set before [cell_snapshot $block]
 if {$corner eq "ff"} {
@@ -22,7 +21,6 @@ if {$corner eq "ff"} {
 }
 legalize_changes $block $before
 set nets [unroute_changes $block $before]
-eco_global_route_end
 
 puts $report "\nafter the ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $nets nets to route again"
 slack_table $report

@@ -55,7 +55,6 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $report "worst clock pin slew: [format %.1f $worst] ps, [dict size $over] nets to split"
 
-eco_global_route_start
 remove_fillers
 set before [cell_snapshot $block]
 set split {}
@@ -115,7 +114,6 @@ dict for {name pins} $over {
 
 legalize_changes $block $before
 set nets [unroute_changes $block $before]
-eco_global_route_end
 puts $report "\n[llength $split] nets split, $nets nets to route again"
 close $report
 write_db $build/$::env(OUTPUT)

@@ -1,12 +1,10 @@
 source [file dirname [info script]]/eco_steps.tcl
 
 # Last ECO step: the nets that the edits left without wire are routed, and
-# every other wire stays. Each editing session routed its changes globally
-# (eco_global_route_start and _end), so every net has its guides in the
-# database, and the detailed router reads them from there. A net without
-# guides would mean an edit that the incremental global router did not see:
-# the whole block is then routed globally again, with the flow's settings,
-# as the ECO did before.
+# every other wire stays. The incremental global router only knows nets that
+# existed when it started, so the ECO's new nets got no guides and the
+# detailed router left them open. The whole block is routed globally again
+# instead, with the flow's settings, which gives every net a guide.
 read_db $::env(BUILD_DIR)/$::env(INPUT)
 set build $::env(BUILD_DIR)
 set block [ord::get_db_block]
@@ -46,20 +44,12 @@ if {$unrouted} {
   }
   set_thread_count $threads
 
-  set unguided [lmap net [unrouted_nets $block] {
-    if {[llength [$net getGuides]]} continue
-    $net getName
-  }]
-  puts $report "nets without wire and without guides: [llength $unguided] [lrange $unguided 0 19]"
   set_routing_layers -signal M2-M7 -clock M4-M7
-  if {[llength $unguided]} {
-    puts $report "the whole block is routed globally again"
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.35
-    set_global_routing_layer_adjustment M4 0.25
-    set_global_routing_layer_adjustment M5-M7 0.15
-    global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
-  }
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
 
   detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt
   puts $report "router violations: [detailed_route_num_drvs]"

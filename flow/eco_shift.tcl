@@ -19,7 +19,6 @@ set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 puts $report "before the shift-mode ECO at $corners, with sign-off parasitics"
 slack_table $report
 
-eco_global_route_start
 remove_fillers
 set before [cell_snapshot $block]
 
@@ -85,7 +84,6 @@ repair_timing -hold -hold_margin 2
 
 legalize_changes $block $before
 set nets [unroute_changes $block $before]
-eco_global_route_end
 
 puts $report "\nafter the shift-mode ECO, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $nets nets to route again"
 slack_table $report

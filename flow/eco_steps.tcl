@@ -77,8 +77,9 @@ proc unrouted_nets {block} {
 # while the constraints are read, from the arrivals of that moment at the
 # corners loaded. Sign-off picks it one corner a session with its parasitics
 # read; a session that read the constraints first, or loaded two corners,
-# timed the scan inputs against another register (R10: +4.2 ps of shift-mode
-# hold at FF where sign-off read -1.0 ps at scan_in[3]).
+# timed the scan inputs against another register (R10: the ECO read its
+# worst shift-mode hold at FF as +4.2 ps, where sign-off read -1.0 ps at
+# scan_in[3]).
 # With ungate set, the clock gates' test enables are held at 0 before the
 # constraints are read: OpenSTA passes no edge through a gate whose test
 # enable is at 1, and the registers behind the gates would be left out of
@@ -116,25 +117,4 @@ proc load_routed {checkpoint {ungate 0}} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
-}
-
-# global routing of an ECO session's edits, in that session
-# The incremental global router follows the edits from its start and routes
-# the nets they touch at its end, against the routed block's usage; the
-# guides go into the database, where the ECO's detailed route finds them,
-# and every other net keeps its guides. The detailed router still passes
-# over the whole block: in R11, one hold buffer cost 27 minutes a pass at
-# 12 threads, with 712 violations after the first, as after R10's whole
-# new global route (710).
-proc eco_global_route_start {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4 0.25
-  set_global_routing_layer_adjustment M5-M7 0.15
-  global_route -start_incremental
-}
-
-proc eco_global_route_end {} {
-  global_route -end_incremental
 }

@@ -61,8 +61,7 @@ finish: $(BUILD)/9_final.odb
 # one corner a session as sign-off times them: clock slew at the typical
 # corner; port buffers, slew and the chains' hold in shift mode at the slow
 # corner, then at the fast one; functional setup at the slow corner and hold
-# at the fast one. Each session routes its edits globally; the last one
-# routes them in detail.
+# at the fast one, then routing of what changed
 ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
