@@ -70,11 +70,12 @@ Changes (``6fec589``)
   the clock gates' test enables at 0 before the constraints are read. The
   four ECO scripts use it.
 * The shift-mode session runs once at SS and once at FF, each alone.
-* Each editing session routes its edits globally with the incremental
-  global router (``eco_global_route_start`` / ``_end``), so that the new
-  nets have guides in the database; the routing session then runs the
-  detailed router alone, and routes the whole block globally again only
-  if a net without wire has no guides.
+* Each editing session routed its edits globally with the incremental
+  global router, so that the new nets had guides in the database; the
+  routing session then ran the detailed router alone, and would have
+  routed the whole block globally again only for a net without wire and
+  without guides. This part was taken out again after this run
+  (``332e8f2``, below).
 
 Flow to ``9_final``: the same layout as R10
 -------------------------------------------
@@ -113,10 +114,17 @@ its port buffer. The five sessions took 10 minutes (08:41 to 08:51).
 ECO route
 ---------
 
-The incremental global route gave the two new nets guides, and the
-routing session ran the detailed router alone. It still passed over the
-whole block, as it did in R10 after a whole new global route (first pass
-710 violations, 33 minutes):
+Before the routing session, four nets had no wire, all with guides: the
+two of the hold buffer (``scan_in[3]`` and the buffer's output) and two
+of the flop that the SS session had taken to LVT (its clock leaf
+``clknet_3_3__leaf__37481_`` and ``net13431``). Read from the SS
+session's database, all five signal nets of that flop had lost their
+wires: the incremental global router takes the wires off the nets of a
+cell whose master changes, so the threshold swap, which needs no route
+and left every wire in R10, cost a route again, of a clock leaf among
+others. The routing session ran the detailed router alone. It still
+passed over the whole block, as it did in R10 after a whole new global
+route (first pass 710 violations, 33 minutes):
 
 .. code-block:: text
 
@@ -160,6 +168,14 @@ What the logs show, and what is inferred from them (not checked):
 * One hold buffer therefore costs at least an hour of detailed routing,
   and cannot be relied on to finish: with the retry capped at three
   attempts, a third stop ends ``make signoff`` before the whole run.
+
+Since the incremental global route shortened nothing and took wires off
+nets that the threshold swap keeps, ``332e8f2`` takes it out: the
+routing session again routes the block globally, as in R10, whenever a
+net has no wire. On R10's ``9_final`` the SS shift-mode session then
+leaves no net without wire after the swap, and the FF session reads
+-1.0 ps, adds the one hold buffer and leaves its two nets to route. No
+route or sign-off run has been made with ``332e8f2``.
 
 Still open
 ----------

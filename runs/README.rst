@@ -127,4 +127,4 @@ before the clock tree.
      - 0
      - 0 (router, ``9_final``)
      - as R10 (``9_final`` equal to R10's)
-     - ECO timed one corner a session in sign-off's order: shift-mode hold cause traced; an ECO route costs an hour and can stop
+     - ECO timed one corner a session in sign-off's order: shift-mode hold cause traced; an ECO route costs an hour and can stop; incremental global route taken out

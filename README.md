@@ -25,7 +25,7 @@ routing session, called again at `e65484d`, which went on from the ECO
 Run R11, one `make signoff` from an empty build folder with the ECO of
 `530709c`, made the same `9_final` again but stopped in the ECO's routing
 session, so it has no sign-off figures of its own; the ECO on main
-(from `6fec589`) has not yet made a layout that sign-off has judged.
+(`332e8f2`) has not yet made a layout that sign-off has judged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -103,9 +103,9 @@ Open, each with its figure and cause in `signoff/pending` and runs R10 and R11:
 
 Weaknesses known and not mended: any cell that the ECO adds or moves
 costs a detailed router pass over the whole block, about 27 minutes a
-pass at 12 threads, although only the changed nets get new global routes
-(R11: 712 and 692 violations after the first two passes, then a stop on
-DRT-1231 at the third, twice); the make-level DRT-1231 retry worked in
+pass at 12 threads (R11: 712 and 692 violations after the first two
+passes, then a stop on DRT-1231 at the third, twice; routing only the
+changed nets globally did not shorten it and was taken out again); the make-level DRT-1231 retry worked in
 R11 (the second attempt passed the first stop's pin) but met a new pin
 each time; the flow's own shift-mode repair after the tree still picks
 the scan ports' reference register before it clocks the gates, so only
@@ -143,9 +143,8 @@ the constraints and the parasitics again, as sign-off does: leaf clock
 nets split where a clock pin reads over 57 ps at TT; port buffers, slew
 (an RVT driver taken to LVT first, buffers only where that is not
 enough) and shift-mode hold at SS, then at FF; setup at SS and hold at
-FF; each session routes its edits globally, and the last one routes
-them in detail, run again by make with the named net's wires taken out
-if the router stops on DRT-1231), and
+FF; then routing of what changed, run again by make with the named
+net's wires taken out if the router stops on DRT-1231), and
 then runs the whole `signoff run signoff/u3a.toml` on
 the ECO's layout while the hand-off views (`make views`: abstract LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in
