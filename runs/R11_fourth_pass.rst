@@ -119,8 +119,9 @@ two of the hold buffer (``scan_in[3]`` and the buffer's output) and two
 of the flop that the SS session had taken to LVT (its clock leaf
 ``clknet_3_3__leaf__37481_`` and ``net13431``). Read from the SS
 session's database, all five signal nets of that flop had lost their
-wires: the incremental global router takes the wires off the nets of a
-cell whose master changes, so the threshold swap, which needs no route
+wires. In that session only the incremental global route could have
+taken them (the session's own unrouting skips a threshold swap and
+reported no net), so the threshold swap, which needs no route
 and left every wire in R10, cost a route again, of a clock leaf among
 others. The routing session ran the detailed router alone. It still
 passed over the whole block, as it did in R10 after a whole new global
