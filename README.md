@@ -132,8 +132,9 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `530709c` took 1,703 s for `.ci/run`, at low
-priority beside a detailed route (`72579dc`: 2,071 s).
+check. A clean checkout of `d0a5d68` took 1,308 s for `.ci/run` on an
+otherwise idle machine (`530709c`: 1,703 s at low priority beside a
+detailed route).
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees
 and repair, global and detailed route, fill, GDS and parasitics), has
