@@ -1,10 +1,11 @@
 source [file dirname [info script]]/eco_steps.tcl
 
 # Last ECO step: the nets that the edits left without wire are routed, and
-# every other wire stays. The incremental global router only knows nets that
-# existed when it started, so the ECO's new nets got no guides and the
-# detailed router left them open. The whole block is routed globally again
-# instead, with the flow's settings, which gives every net a guide.
+# every other wire stays. The whole block is routed globally again, with the
+# flow's settings, which gives every net a guide from one routing of the
+# block. Routing each editing session's changes incrementally instead (R11)
+# took the wires off the nets of a cell that was only swapped to another
+# threshold voltage, and left the detailed route as long.
 read_db $::env(BUILD_DIR)/$::env(INPUT)
 set build $::env(BUILD_DIR)
 set block [ord::get_db_block]
