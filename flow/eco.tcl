@@ -14,6 +14,9 @@ slack_table $report
 remove_fillers
 set before [cell_snapshot $block]
 if {$corner eq "ff"} {
+  # faster clock cells on the capture side first; they need no route
+  puts $report "\nhold below 2 ps, capture branches taken to faster cells:"
+  puts $report "swaps kept: [speed_capture_branches $block 2 $report]"
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 2
 } else {

@@ -78,7 +78,10 @@ set_case_analysis 0 $test_enables
 
 # hold on the chains
 # Sign-off reads the same parasitics, so the margin only covers the wires of
-# the cells added here.
+# the cells added here. Faster clock cells on the capture side come first;
+# they need no route.
+puts $report "\nhold below 2 ps, capture branches taken to faster cells:"
+puts $report "swaps kept: [speed_capture_branches $block 2 $report]"
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 2
 

@@ -118,3 +118,107 @@ proc load_routed {checkpoint {ungate 0}} {
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 }
+
+# the same cell at the next faster threshold voltage, or "" at the fastest
+proc faster_twin {master} {
+  if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] \
+      || [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} {
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      return $twin
+    }
+  }
+  return ""
+}
+
+# the clock cells of a register's gated branch, nearest first: its clock
+# buffers up to and including the clock gate that drives them. A register
+# that no gate clocks gets none, since the buffers above it belong to the
+# tree that most registers share. The tree's buffers are built in SLVT
+# (R10's gated branch at encap.fifo_rows[3][116]_reg: three BUFx16f SLVT),
+# so the gate, RVT from synthesis, is the usual candidate.
+proc branch_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [llength $cells] < 8} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [linsert $cells end $driver]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend cells $driver
+      set iterm [$driver findITerm A]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+
+proc hold_slack_at {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  if {$path_end eq ""} {
+    return 1e30
+  }
+  return [get_property $path_end slack]
+}
+
+proc hold_misses {margin} {
+  return [llength [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 1000000 -endpoint_path_count 1]]
+}
+
+# Hold misses below margin (ps) are first met on the capture side: the cells
+# of the capturing register's own clock branch are taken to their faster
+# threshold twin, one step at a time. A swap keeps its footprint, pins and
+# wires, so the block needs no new route, where a hold buffer costs a
+# detailed route of the block (R11: about an hour, and two stops on
+# DRT-1231). The capture clock then arrives earlier at every register of
+# that branch, which also moves the paths that they launch; a swap stays
+# only if the endpoint gains, no endpoint joins the misses and the worst
+# hold slack does not fall. What is left goes to repair_timing. Returns the
+# number of swaps kept.
+proc speed_capture_branches {block margin report} {
+  set kept 0
+  set path_ends [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $path_ends {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL"} continue
+    set slack [hold_slack_at $pin]
+    foreach cell [branch_cells [$iterm getInst]] {
+      while {$slack < $margin} {
+        set master [[$cell getMaster] getName]
+        set twin [faster_twin $master]
+        if {$twin eq ""} break
+        set misses [hold_misses $margin]
+        set worst [worst_slack -min]
+        $cell swapMaster [[ord::get_db] findMaster $twin]
+        set new_slack [hold_slack_at $pin]
+        set new_misses [hold_misses $margin]
+        set new_worst [worst_slack -min]
+        if {$new_slack > $slack && $new_misses <= $misses && $new_worst >= $worst} {
+          puts $report [format "  %s: %s from %s to %s, hold %.2f -> %.2f ps" \
+            $name [$cell getName] $master $twin $slack $new_slack]
+          set slack $new_slack
+          incr kept
+        } else {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+          puts $report [format "  %s: %s to %s undone (hold %.2f -> %.2f ps, misses %d -> %d, worst %.2f -> %.2f ps)" \
+            $name [$cell getName] $twin $slack $new_slack $misses $new_misses $worst $new_worst]
+          break
+        }
+      }
+    }
+  }
+  return $kept
+}
