@@ -128,3 +128,13 @@ before the clock tree.
      - 0 (router, ``9_final``)
      - as R10 (``9_final`` equal to R10's)
      - ECO timed one corner a session in sign-off's order: shift-mode hold cause traced; an ECO route costs an hour and can stop; incremental global route taken out
+   * - `R12 <R12_fifth_pass.rst>`_
+     - ``4bd4a81``
+     - GDS, ECO, whole sign-off, from an empty build folder in one ``make signoff``
+     - +15.8 (SS, extracted)
+     - 0
+     - +4.2 (FF, functional), +3.6 (FF, shift)
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 8,088 (cells)
+     - hold met by a clock gate taken to SLVT, no ECO route; SIGNOFF OPEN, mutants alone open

@@ -11,10 +11,10 @@ u3a,core_area_um2,18662.4
 u3a,die_area_um2,19894.1
 u3a,excepted_endpoints,228
 u3a,exceptions,8
-u3a,hold_slack_ns,-0.000995
+u3a,hold_slack_ns,0.003619
 u3a,max_delays_ns,10.8889
 u3a,period_ns,0.888889
-u3a,power_mw,66.0843
+u3a,power_mw,66.0845
 u3a,setup_slack_ns,0.015815
 u3a,synth_cells,44046
 u3a,timed_endpoints,39529
