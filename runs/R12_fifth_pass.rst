@@ -230,6 +230,11 @@ Still open
 * An ECO that adds a cell still costs a detailed route of the whole
   block (R11: about an hour a try, two stops on DRT-1231); this run
   needed none.
+* Macro clock pins arrive about 14 ps before the crossing registers on
+  average at SS (mean 270.3 against 284.3 ps), not the planned 40 ps;
+  the tree-stage hold repair at FF adds 4,744 hold buffers at its 20 ps
+  margin (``6_3_cts_hold.rpt``: -21.9 / -18.3 / -24.4 ps before, CLK_LL /
+  CLK_PB / CLK_TP). A larger offset needs a new pass from the tree.
 * The flow's own shift-mode repair after the tree still picks the scan
   ports' reference register before it clocks the gates (R11); the ECO
   corrects it.

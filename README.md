@@ -100,6 +100,11 @@ the ECO times the scan ports as sign-off does; `load_routed` in
 `flow/eco_steps.tcl` repeats much of `load_design` in `flow/timing.tcl`, and the
 global router's layer adjustments are set in both `flow/grt.tcl` and
 `flow/eco_route.tcl`;
+the macro clock pins arrive
+about 14 ps before the crossing registers on average at SS (R12: mean
+270.3 against 284.3 ps in `check_clocks.ss.rpt`), not the planned 40 ps
+of the design review's first row, and the tree-stage hold repair at FF
+adds 4,744 hold buffers at its 20 ps margin (R12, `6_3_cts_hold.rpt`);
 the CRC logic is written
 separately in four units; counter 20 can undercount a burst of four or
 more malformed one-word packets inside one CLK_LL cycle; the bench's hub
