@@ -29,10 +29,10 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - Macro clock pins are placed about 40 ps early against the registers
        that drive them, inside the 80 ps skew budget.
-     - Clock tree run R05 (macro pins 20 ps early on average); runs R08,
-       R09 and R10 on the routed block (R10: macro pins 14 ps early at SS
-       on average, fast-corner hold met with extracted parasitics, 4,744
-       hold buffers at the 20 ps margin)
+     - Clock tree run R05 (macro pins 20 ps early on average); runs R08
+       to R10 and R12 on the routed block (R12: macro pins 14 ps early at
+       SS on average, not the planned 40 ps, open; fast-corner hold met
+       with extracted parasitics, 4,744 hold buffers at the 20 ps margin)
    * - 2
      - Columns of one 128x64 over one 32x46 macro (50.4 um) fill 101 of
        102 um of core height. No row crosses the macro band, and only M6
@@ -122,7 +122,7 @@ run yet" exists only as a requirement of the specification at this point.
        suppressing gate pulses, never shortening a cycle, and sets a sticky
        status bit.
      - ``div_sync``, passing; four-state simulation, passing (R08, R09,
-       R10)
+       R10, R12)
    * - 11
      - In idle the 16 macro clock pins on CLK_LL keep toggling. At
        16 x 2 x 1.345 pJ x 281.25 MHz, about 12 mW, idle power is about a
@@ -131,7 +131,7 @@ run yet" exists only as a requirement of the specification at this point.
      - The CLK_LL macro clock pins sit behind one gate per buffer, which is
        off in idle.
      - Idle power script on ``idle`` and ``workload`` activity: 5.0% of the
-       workload's power at TT on the routed block (R08, R09, R10)
+       workload's power at TT on the routed block (R08, R09, R10, R12)
    * - 12
      - Trees built to the separate insertion limits of 350 and 420 ps put
        CLK_TP and CLK_PB crossing registers 70 ps apart, which leaves
@@ -143,7 +143,7 @@ run yet" exists only as a requirement of the specification at this point.
      - Clock tree run R05 (common latency near 290 ps, 78.3 ps of spread
        before routing); skew script on the routed block, runs R08 (61.4 ps
        at SS, 57.5 ps at TT, 57.7 ps at FF), R09 (63.2, 58.9 and
-       59.0 ps) and R10 (53.6, 54.1 and 58.9 ps)
+       59.0 ps), R10 and R12 (53.6, 54.1 and 58.9 ps)
    * - A
      - A CLK_TP reset issued the full initial credits again while header
        entries, slots and queue entries were still occupied, so the router
