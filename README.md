@@ -126,9 +126,9 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `4bd4a81` took 1,362 s for `make ci` in
-`.ci/run` with an empty HOME, beside the first 23 minutes of run R12
-(`d0a5d68`: 1,308 s on an otherwise idle machine).
+check. A clean checkout of `beeb836` took 1,102 s for `make ci` in
+`.ci/run` with an empty HOME on an otherwise idle machine (`4bd4a81`:
+1,362 s beside the first 23 minutes of run R12).
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees
 and repair, global and detailed route, fill, GDS and parasitics), has
