@@ -61,12 +61,7 @@ set split {}
 set index 0
 dict for {name pins} $over {
   set net [$block findNet $name]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver $net]
   if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
     puts $report "  $name: not driven by a buffer, left as it is"
     continue

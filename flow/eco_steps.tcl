@@ -119,6 +119,16 @@ proc load_routed {checkpoint {ungate 0}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 }
 
+# the instance that drives net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # the same cell at the next faster threshold voltage, or "" at the fastest
 proc faster_twin {master} {
   if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] \
@@ -142,12 +152,7 @@ proc branch_cells {inst} {
   while {$iterm ne "NULL" && [llength $cells] < 8} {
     set net [$iterm getNet]
     if {$net eq "NULL"} break
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} break
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
@@ -184,9 +189,12 @@ proc hold_misses {margin} {
 # that branch, which also moves the paths that they launch; a swap stays
 # only if the endpoint gains, no endpoint joins the misses and the worst
 # hold slack does not fall. What is left goes to repair_timing. Returns the
-# number of swaps kept.
+# number of swaps kept. An undone swap restores the timing, so the miss count
+# and the worst slack are counted again only after a kept one.
 proc speed_capture_branches {block margin report} {
   set kept 0
+  set misses [hold_misses $margin]
+  set worst [worst_slack -min]
   set path_ends [find_timing_paths -path_delay min -slack_max $margin \
     -group_path_count 1000 -endpoint_path_count 1]
   foreach path_end $path_ends {
@@ -200,8 +208,6 @@ proc speed_capture_branches {block margin report} {
         set master [[$cell getMaster] getName]
         set twin [faster_twin $master]
         if {$twin eq ""} break
-        set misses [hold_misses $margin]
-        set worst [worst_slack -min]
         $cell swapMaster [[ord::get_db] findMaster $twin]
         set new_slack [hold_slack_at $pin]
         set new_misses [hold_misses $margin]
@@ -210,6 +216,8 @@ proc speed_capture_branches {block margin report} {
           puts $report [format "  %s: %s from %s to %s, hold %.2f -> %.2f ps" \
             $name [$cell getName] $master $twin $slack $new_slack]
           set slack $new_slack
+          set misses $new_misses
+          set worst $new_worst
           incr kept
         } else {
           $cell swapMaster [[ord::get_db] findMaster $master]
