@@ -238,3 +238,9 @@ Still open
 * The flow's own shift-mode repair after the tree still picks the scan
   ports' reference register before it clocks the gates (R11); the ECO
   corrects it.
+
+After this run, ``28ba322`` gave the ECO one ``net_driver`` helper and
+made the capture-branch swap count the hold misses again only after a
+kept swap. That ECO, run again on this run's ``9_final`` and parasitics,
+wrote every ``10_*.rpt``, ``10_eco.v`` and ``10_eco.def`` byte for byte as
+above, and the own checks passed on it with the same lines.

@@ -21,7 +21,10 @@ them. Sign-off figures come from the whole sign-off run on the ECO's
 layout, `10_eco`, made by one `make signoff SIGNOFF_FLAGS=--record` in an
 empty build folder on a clean checkout of `4bd4a81` (run R12, 3 h 02 min,
 recorded in `runs/signoff.csv`), on the RTL of `6f0d4cc`. Later commits
-change only this README and `runs/`.
+change this README, `runs/`, the design review table, the text of a
+pending row and, in `28ba322`, two ECO helpers; the ECO of `28ba322`, run
+again on R12's `9_final`, wrote the same reports, netlist and DEF byte
+for byte, and the own checks passed on it again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -126,7 +129,8 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `beeb836` took 1,102 s for `make ci` in
+check. The tree of `28ba322` took 1,267 s for `make ci` beside the own
+checks; a clean checkout of `beeb836` took 1,102 s for `make ci` in
 `.ci/run` with an empty HOME on an otherwise idle machine (`4bd4a81`:
 1,362 s beside the first 23 minutes of run R12).
 
