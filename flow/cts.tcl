@@ -1,39 +1,10 @@
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/database.tcl
 
 load_design $build/5_scan.odb
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc loads {net} {
-  return [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} { set iterm } else continue}]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_gate {inst} {
-  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
-}
-
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # clock root
 # From clk_tp the walk follows the multiplexer's gates to the first net with
@@ -85,7 +56,7 @@ foreach inst $root_cells {
   $inst swapMaster [[ord::get_db] findMaster $name]
 }
 foreach inst $branch_cells {
-  set name [expr {[is_gate $inst] ? "ICGx5_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+  set name [expr {[is_clock_gate $inst] ? "ICGx5_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
   $inst swapMaster [[ord::get_db] findMaster $name]
 }
 detailed_placement
@@ -122,10 +93,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_cells \
 set stripped 0
 set upstream {}
 foreach inst $branch_cells {
-  set pin [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  set pin [expr {[is_clock_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
   set net [$pin getNet]
   while {$net ne $root_net} {
-    set source [[driver_pin $net] getInst]
+    set source [driver $net]
     if {![is_buffer $source]} {
       error "cts: [$inst getName] is fed through [$source getName]"
     }
@@ -166,7 +137,7 @@ foreach inst [$block getInsts] {
   set y 0
   foreach iterm $sinks {
     set sink [$iterm getInst]
-    if {[is_buffer $sink] || [is_gate $sink]} {
+    if {[is_buffer $sink] || [is_clock_gate $sink]} {
       set leaf 0
       break
     }
@@ -210,7 +181,7 @@ proc register_pins {net} {
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
-    if {[is_gate $inst] || [is_buffer $inst]} {
+    if {[is_clock_gate $inst] || [is_buffer $inst]} {
       set out [output_net $inst]
       if {$out ne "NULL"} {
         lappend pins {*}[register_pins $out]
@@ -352,8 +323,8 @@ proc connect_new {iterm name} {
 set gate_of [dict create]
 foreach entry $macro_pins {
   lassign $entry iterm net_name
-  set source [[driver_pin [$block findNet $net_name]] getInst]
-  if {[is_gate $source] && $source ni $branch_cells} {
+  set source [driver [$block findNet $net_name]]
+  if {[is_clock_gate $source] && $source ni $branch_cells} {
     dict set gate_of [[$iterm getInst] getName] $source
   }
 }
@@ -374,14 +345,14 @@ dict for {key iterms} $groups {
   set middle_point [list [expr {round([mean [lmap point $points {lindex $point 0}]])}] \
     [expr {round([mean [lmap point $points {lindex $point 1}]])}]]
   set net [$block findNet $net_name]
-  set source [[driver_pin $net] getInst]
+  set source [driver $net]
   set hub [add_instance $hub_cell "clock_hub_$index" $middle_point]
-  if {[is_gate $source] && $source ni $branch_cells} {
+  if {[is_clock_gate $source] && $source ni $branch_cells} {
     $source setLocation {*}$middle_point
     $source setPlacementStatus PLACED
     set root [[$source findITerm CLK] getNet]
-    while {[[driver_pin $root] getInst] ni $branch_cells} {
-      set root [[[[driver_pin $root] getInst] findITerm A] getNet]
+    while {[driver $root] ni $branch_cells} {
+      set root [[[driver $root] findITerm A] getNet]
     }
     set load [$source findITerm CLK]
     [$hub findITerm A] connect $net
@@ -423,7 +394,7 @@ proc build_trunk {index count} {
   if {[$load getNet] ne "NULL"} {
     $load disconnect
   }
-  set start [location [driver_pin $root]]
+  set start [location [output_pin $root]]
   set end [location $load]
   set spine [expr {max(1, int(ceil([distance $start $end] / $spine_pitch)))}]
   lassign $start x0 y0

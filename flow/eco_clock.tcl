@@ -30,11 +30,6 @@ proc pin_slew {pin} {
   return [sta::time_sta_ui [tcl::mathfunc::max [$vertex slew rise max] [$vertex slew fall max]]]
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -61,18 +56,18 @@ set split {}
 set index 0
 dict for {name pins} $over {
   set net [$block findNet $name]
-  set driver [net_driver $net]
+  set driver [driver $net]
   if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
     puts $report "  $name: not driven by a buffer, left as it is"
     continue
   }
   # registers nearer to a pin over the target than to the buffer move
-  set home [centre $driver]
-  set far [lmap iterm $pins {centre [$iterm getInst]}]
+  set home [center $driver]
+  set far [lmap iterm $pins {center [$iterm getInst]}]
   set moving {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set here [centre [$iterm getInst]]
+    set here [center [$iterm getInst]]
     set nearest [tcl::mathfunc::min {*}[lmap point $far {distance $here $point}]]
     if {$nearest < [distance $here $home]} {
       lappend moving $iterm
@@ -89,7 +84,7 @@ dict for {name pins} $over {
   set x 0
   set y 0
   foreach iterm $moving {
-    lassign [centre [$iterm getInst]] px py
+    lassign [center [$iterm getInst]] px py
     incr x $px
     incr y $py
     $iterm disconnect

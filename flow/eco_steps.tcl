@@ -1,3 +1,5 @@
+source [file dirname [info script]]/database.tcl
+
 # cells before an edit, by name: master, location and placement status
 proc cell_snapshot {block} {
   set cells [dict create]
@@ -119,16 +121,6 @@ proc load_routed {checkpoint {ungate 0}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 }
 
-# the instance that drives net, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # the same cell at the next faster threshold voltage, or "" at the fastest
 proc faster_twin {master} {
   if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] \
@@ -152,12 +144,11 @@ proc branch_cells {inst} {
   while {$iterm ne "NULL" && [llength $cells] < 8} {
     set net [$iterm getNet]
     if {$net eq "NULL"} break
-    set driver [net_driver $net]
+    set driver [driver $net]
     if {$driver eq "NULL"} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[is_clock_gate $driver]} {
       return [linsert $cells end $driver]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[is_buffer $driver]} {
       lappend cells $driver
       set iterm [$driver findITerm A]
     } else {

@@ -9,7 +9,7 @@ SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
-	$(call inputs,$< flow/scan.tcl flow/ports.tcl flow/libraries.tcl)
+	$(call inputs,$< flow/scan.tcl flow/database.tcl flow/ports.tcl flow/libraries.tcl)
 
 $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 	$(OPENROAD_RUN) -log $(BUILD)/5_scan.log flow/scan.tcl
@@ -20,7 +20,7 @@ scan: $(BUILD)/5_scan.odb
 # in a session of its own. The last session repairs hold in shift mode, on
 # the chains and from the scan inputs.
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
-	$(call inputs,$< flow/cts.tcl flow/repair.tcl $(TIMING) $(SHIFT_SDC))
+	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/6_1_cts.log flow/cts.tcl
@@ -62,7 +62,7 @@ finish: $(BUILD)/9_final.odb
 # corner; port buffers, slew and the chains' hold in shift mode at the slow
 # corner, then at the fast one; functional setup at the slow corner and hold
 # at the fast one, then routing of what changed
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/ports.tcl flow/finish.tcl
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/database.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
 	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) $(ECO_SCRIPTS) $(TIMING) $(SHIFT_SDC))

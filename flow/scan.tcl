@@ -1,4 +1,5 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/database.tcl
 
 read_db $build/4_place.odb
 
@@ -6,33 +7,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 16
 set branches {clk_tp_free clk_tp_gated clk_pb clk_ll}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc input_iterms {inst} {
-  return [lmap iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
-  }]
-}
-
-proc is_clock_gate {master} {
-  return [expr {[$master findMTerm GCLK] ne "NULL"}]
-}
-
-proc is_buffer {master} {
-  return [regexp {^(BUF|HB)} [$master getName]]
-}
-
-proc is_inverter {master} {
-  return [regexp {^INV} [$master getName]]
-}
 
 # clock branch of a flop
 # The walk goes back through clock gates and buffers to one of the four root
@@ -51,13 +25,12 @@ proc branch_of {net} {
     if {$inst eq "NULL"} {
       error "scan: clock net $name has no driver and reaches no root branch"
     }
-    set master [$inst getMaster]
-    if {[is_clock_gate $master]} {
+    if {[is_clock_gate $inst]} {
       set branch [branch_of [[$inst findITerm CLK] getNet]]
-    } elseif {[is_buffer $master]} {
+    } elseif {[is_buffer $inst]} {
       set branch [branch_of [[lindex [input_iterms $inst] 0] getNet]]
     } else {
-      error "scan: clock net $name is driven by [$inst getName] ([$master getName])"
+      error "scan: clock net $name is driven by [$inst getName] ([[$inst getMaster] getName])"
     }
   }
   set branch_cache($name) $branch
@@ -90,8 +63,7 @@ proc source_flop {iterm} {
     if {$inst eq "NULL"} {
       return NULL
     }
-    set master [$inst getMaster]
-    if {[is_buffer $master] || [is_inverter $master]} {
+    if {[is_buffer $inst] || [is_inverter $inst]} {
       set net [[lindex [input_iterms $inst] 0] getNet]
     } else {
       return $inst
@@ -166,11 +138,6 @@ while {$assigned < $chain_count} {
 # placement groups
 # Each branch is cut along the longer side of its bounding box into groups of
 # equal flop count, one group a chain.
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc split_groups {flops count} {
   if {$count <= 1} {
     return [list $flops]
@@ -319,8 +286,7 @@ while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   if {[llength [$net getBTerms]]} continue
-  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} { set iterm } else continue}]
-  if {[llength $loads]} continue
+  if {[llength [loads $net]]} continue
   set inst [driver $net]
   if {$inst ne "NULL" && [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
     foreach iterm [input_iterms $inst] {

@@ -112,8 +112,7 @@ the CRC logic is written
 separately in four units; counter 20 can undercount a burst of four or
 more malformed one-word packets inside one CLK_LL cycle; the bench's hub
 model would count counters 24/25 wrongly across a Recovery with queued
-downstream headers (no run does that); `flow/scan.tcl`, `flow/cts.tcl` and `flow/eco_steps.tcl` (`net_driver`)
-each define small database helper procedures of the same shape.
+downstream headers (no run does that).
 
 The whole sign-off run on `10_eco` (R12) ended SIGNOFF OPEN with 28
 checks passed and one open (mutants, on its row of `signoff/pending`).
