@@ -45,11 +45,7 @@ if {$unrouted} {
   }
   set_thread_count $threads
 
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4 0.25
-  set_global_routing_layer_adjustment M5-M7 0.15
+  source [file dirname [info script]]/route_layers.tcl
   global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
 
   detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt

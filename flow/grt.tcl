@@ -4,15 +4,7 @@ set ::clock_tree_built 1
 load_design $build/6_cts.odb
 
 # layers
-# M2 and M3 carry the pin access of the dense rows and lose more of their
-# tracks to it than the upper layers. M4 carries the register files' pins and
-# the macro channels. M6 is the only layer that crosses the macro rows east
-# to west and keeps its full capacity.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+source [file dirname [info script]]/route_layers.tcl
 
 global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion.rpt -verbose
 write_guides $build/7_grt.guide

@@ -32,7 +32,7 @@ cts: $(BUILD)/6_cts.odb
 
 # global route
 $(BUILD)/7_grt.inputs: $(BUILD)/6_cts.odb FORCE
-	$(call inputs,$< flow/grt.tcl $(TIMING))
+	$(call inputs,$< flow/grt.tcl flow/route_layers.tcl $(TIMING))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/grt.tcl
@@ -62,7 +62,7 @@ finish: $(BUILD)/9_final.odb
 # corner; port buffers, slew and the chains' hold in shift mode at the slow
 # corner, then at the fast one; functional setup at the slow corner and hold
 # at the fast one, then routing of what changed
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_steps.tcl flow/database.tcl flow/ports.tcl flow/finish.tcl
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl flow/eco_steps.tcl flow/database.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
 	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) $(ECO_SCRIPTS) $(TIMING) $(SHIFT_SDC))
