@@ -90,7 +90,7 @@ proc unrouted_nets {block} {
 # scan_in[3]; with the gates clocked it picked sign-off's register and read
 # -0.99 ps, as sign-off did).
 proc load_routed {checkpoint {ungate 0}} {
-  global corners platform
+  global corners
   if {[llength $corners] != 1} {
     error "load_routed: one corner a session, not $corners"
   }
@@ -98,27 +98,8 @@ proc load_routed {checkpoint {ungate 0}} {
   if {![file exists $spef]} {
     error "load_routed: $spef is missing, so sign-off has not extracted this layout"
   }
-  read_db $checkpoint
-  if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
-    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  }
-  read_spef $spef
-  if {$ungate} {
-    set_case_analysis 0 [clock_gate_test_enables]
-  }
   set ::clock_tree_built 1
-  set sdc_files constraints/u3a.func.sdc
-  if {[info exists ::env(SDC)]} {
-    set sdc_files $::env(SDC)
-  }
-  foreach sdc $sdc_files {
-    read_sdc $sdc
-  }
-  # loads set by the constraints count only once the parasitics are read again
-  read_spef $spef
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+  load_design $checkpoint $spef $ungate
 }
 
 # the same cell at the next faster threshold voltage, or "" at the fastest

@@ -39,11 +39,19 @@ proc clock_gate_test_enables {} {
 
 # SLVT is kept for the clock trees, whose cells are few and set the
 # insertion delay. Repairs use LVT and RVT alone.
-proc load_design {checkpoint} {
+# A routed checkpoint comes with sign-off's parasitics (spef), which are read
+# before the constraints and again after them, in sign-off's order.
+proc load_design {checkpoint {spef ""} {ungate 0}} {
   global platform
   read_db $checkpoint
   if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  if {$ungate} {
+    set_case_analysis 0 [clock_gate_test_enables]
   }
   # SDC names the mode's constraint files; the functional mode by default.
   set sdc_files constraints/u3a.func.sdc
@@ -62,6 +70,10 @@ proc load_design {checkpoint} {
     if {$::env(SCAN_EN)} {
       set_case_analysis 0 [clock_gate_test_enables]
     }
+  }
+  # loads set by the constraints count only once the parasitics are read again
+  if {$spef ne ""} {
+    read_spef $spef
   }
   source $platform/setRC.tcl
   # Clock nets are routed on M5 and above, not at the platform's average.

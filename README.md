@@ -99,8 +99,7 @@ functional FF session it comes after the SS setup session, so a setup
 loss that it caused would be seen only by sign-off (in R12 that session
 swapped nothing); the flow's own shift-mode repair after the tree still picks
 the scan ports' reference register before it clocks the gates, so only
-the ECO times the scan ports as sign-off does; `load_routed` in
-`flow/eco_steps.tcl` repeats much of `load_design` in `flow/timing.tcl`;
+the ECO times the scan ports as sign-off does;
 the macro clock pins arrive
 about 14 ps before the crossing registers on average at SS (R12: mean
 270.3 against 284.3 ps in `check_clocks.ss.rpt`), not the planned 40 ps
