@@ -50,7 +50,13 @@ proc load_design {checkpoint {spef ""} {ungate 0}} {
   if {$spef ne ""} {
     read_spef $spef
   }
-  if {$ungate} {
+  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
+  # are timed with the functional clocks. OpenSTA passes no edge through a
+  # clock gate whose test enable is at 1, so the gates' test enables are held
+  # at 0 then, as with ungate set. They are held before the constraints are
+  # read, because at_mean_arrival picks the scan ports' reference register
+  # from the clock arrivals of that moment.
+  if {$ungate || ([info exists ::env(SCAN_EN)] && $::env(SCAN_EN))} {
     set_case_analysis 0 [clock_gate_test_enables]
   }
   # SDC names the mode's constraint files; the functional mode by default.
@@ -61,15 +67,8 @@ proc load_design {checkpoint {spef ""} {ungate 0}} {
   foreach sdc $sdc_files {
     read_sdc $sdc
   }
-  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
-  # are timed with the functional clocks. OpenSTA passes no edge through a
-  # clock gate whose test enable is at 1, so the gates' test enables are held
-  # at 0 then, and the registers behind them stay clocked.
   if {[info exists ::env(SCAN_EN)]} {
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
-    if {$::env(SCAN_EN)} {
-      set_case_analysis 0 [clock_gate_test_enables]
-    }
   }
   # loads set by the constraints count only once the parasitics are read again
   if {$spef ne ""} {

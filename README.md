@@ -97,9 +97,11 @@ R11 (the second attempt passed the first stop's pin) but met a new pin
 each time; the ECO's capture-branch swap judges hold only, and in the
 functional FF session it comes after the SS setup session, so a setup
 loss that it caused would be seen only by sign-off (in R12 that session
-swapped nothing); the flow's own shift-mode repair after the tree still picks
-the scan ports' reference register before it clocks the gates, so only
-the ECO times the scan ports as sign-off does;
+swapped nothing); the repair sessions after the tree pick the port
+budgets' reference register before any wire parasitics are estimated,
+where sign-off picks it with extracted ones (on R12's `6_3_cts_hold` at FF
+in shift mode the flow reads the worst scan input hold as -20.3 ps, and
+-19.6 ps when placement parasitics are estimated before the pick);
 the macro clock pins arrive
 about 14 ps before the crossing registers on average at SS (R12: mean
 270.3 against 284.3 ps in `check_clocks.ss.rpt`), not the planned 40 ps
