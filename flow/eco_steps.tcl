@@ -1,3 +1,5 @@
+source [file dirname [info script]]/database.tcl
+
 # cells before an edit, by name: master, location and placement status
 proc cell_snapshot {block} {
   set cells [dict create]
@@ -88,7 +90,7 @@ proc unrouted_nets {block} {
 # scan_in[3]; with the gates clocked it picked sign-off's register and read
 # -0.99 ps, as sign-off did).
 proc load_routed {checkpoint {ungate 0}} {
-  global corners platform
+  global corners
   if {[llength $corners] != 1} {
     error "load_routed: one corner a session, not $corners"
   }
@@ -96,37 +98,8 @@ proc load_routed {checkpoint {ungate 0}} {
   if {![file exists $spef]} {
     error "load_routed: $spef is missing, so sign-off has not extracted this layout"
   }
-  read_db $checkpoint
-  if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
-    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  }
-  read_spef $spef
-  if {$ungate} {
-    set_case_analysis 0 [clock_gate_test_enables]
-  }
   set ::clock_tree_built 1
-  set sdc_files constraints/u3a.func.sdc
-  if {[info exists ::env(SDC)]} {
-    set sdc_files $::env(SDC)
-  }
-  foreach sdc $sdc_files {
-    read_sdc $sdc
-  }
-  # loads set by the constraints count only once the parasitics are read again
-  read_spef $spef
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
-}
-
-# the instance that drives net, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
+  load_design $checkpoint $spef $ungate
 }
 
 # the same cell at the next faster threshold voltage, or "" at the fastest
@@ -152,12 +125,11 @@ proc branch_cells {inst} {
   while {$iterm ne "NULL" && [llength $cells] < 8} {
     set net [$iterm getNet]
     if {$net eq "NULL"} break
-    set driver [net_driver $net]
+    set driver [driver $net]
     if {$driver eq "NULL"} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[is_clock_gate $driver]} {
       return [linsert $cells end $driver]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[is_buffer $driver]} {
       lappend cells $driver
       set iterm [$driver findITerm A]
     } else {

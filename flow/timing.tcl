@@ -39,11 +39,25 @@ proc clock_gate_test_enables {} {
 
 # SLVT is kept for the clock trees, whose cells are few and set the
 # insertion delay. Repairs use LVT and RVT alone.
-proc load_design {checkpoint} {
+# A routed checkpoint comes with sign-off's parasitics (spef), which are read
+# before the constraints and again after them, in sign-off's order.
+proc load_design {checkpoint {spef ""} {ungate 0}} {
   global platform
   read_db $checkpoint
   if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
+  # are timed with the functional clocks. OpenSTA passes no edge through a
+  # clock gate whose test enable is at 1, so the gates' test enables are held
+  # at 0 then, as with ungate set. They are held before the constraints are
+  # read, because at_mean_arrival picks the scan ports' reference register
+  # from the clock arrivals of that moment.
+  if {$ungate || ([info exists ::env(SCAN_EN)] && $::env(SCAN_EN))} {
+    set_case_analysis 0 [clock_gate_test_enables]
   }
   # SDC names the mode's constraint files; the functional mode by default.
   set sdc_files constraints/u3a.func.sdc
@@ -53,15 +67,12 @@ proc load_design {checkpoint} {
   foreach sdc $sdc_files {
     read_sdc $sdc
   }
-  # SCAN_EN=1 puts the scan flops on their scan inputs, so that the chains
-  # are timed with the functional clocks. OpenSTA passes no edge through a
-  # clock gate whose test enable is at 1, so the gates' test enables are held
-  # at 0 then, and the registers behind them stay clocked.
   if {[info exists ::env(SCAN_EN)]} {
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
-    if {$::env(SCAN_EN)} {
-      set_case_analysis 0 [clock_gate_test_enables]
-    }
+  }
+  # loads set by the constraints count only once the parasitics are read again
+  if {$spef ne ""} {
+    read_spef $spef
   }
   source $platform/setRC.tcl
   # Clock nets are routed on M5 and above, not at the platform's average.
