@@ -103,8 +103,11 @@ a counter:
 
 - Buffer and queue pointers wrap at twice their depth, and each side reads
   the other's pointer directly.
-- Events of CLK_PB and CLK_TP logic are 2-bit counters that wrap, and the
+- Events of CLK_PB and CLK_TP logic are counters that wrap, and the
   configuration unit adds the difference seen at each CLK_LL edge. A
+  counter must be wider than the most events of one CLK_LL cycle, so the
+  malformed count of the decapsulator, which can reach 14 in a cycle, has
+  4 bits and every other counter 2 bits. A
   counter is cleared only by the reset of its own domain, because a flush
   is not an event, and the configuration unit adds no difference while
   that domain is in reset.
@@ -341,7 +344,7 @@ u3a_decap (PB)
      - Dropped packets by class
    * - ``ev_header[1:0]``, ``ev_payload[1:0]``,
        ``ev_header_crc[1:0]``, ``ev_payload_crc[1:0]``,
-       ``ev_malformed[1:0]``
+       ``ev_malformed[3:0]``
      - out
      - Event counters
    * - ``busy``
