@@ -1,6 +1,7 @@
 {
   "top": "u3a",
   "files": [
+    "rtl/u3a_crc_pkg.sv",
     "rtl/u3a_sync.sv",
     "rtl/u3a_clock_mux.sv",
     "rtl/u3a_clock_gate.sv",
