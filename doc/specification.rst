@@ -193,13 +193,54 @@ level, pointer or counter, so no event is lost or seen twice.
 The three trees are built to one common latency of at most 350 ps at the
 crossing registers and macro pins, so that their spread, not their
 difference, uses the 80 ps skew budget. The 420 ps limit of CLK_PB and
-CLK_LL is a ceiling, not a target. The macros need 50 ps of hold, 55 ps
-with the 10% derate that their typical-only timing view carries, so their
-clock pins are placed about 40 ps earlier than the registers that drive
-them. A DFFHQNx1 launch of about 40 ps at the fast corner then meets
-55 ps plus 8 ps of uncertainty less 40 ps, where a late macro clock would
-need about five hold buffers on each of over a thousand macro inputs. Read
-data pays the 40 ps from a period of 1,778 ps or 3,556 ps.
+CLK_LL is a ceiling, not a target.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macros need 50 ps of hold, 55 ps with the 10% derate that their
+typical-only timing view carries, so their clock pins are placed ahead of
+the common latency. The clock pins of one buffer on one clock form a group.
+A group is fed from its branch root by a trunk of BUFx12 cells at most
+80 um apart, then by delay buffers (BUFx4, about 23 ps each at SS), the
+buffer's macro gate on the CLK_LL side, a hub at the middle of the group
+and one BUFx12 a pin. The tree stage adds delay buffers until the mean
+arrival of each group at SS, with placement parasitics, is within half a
+delay buffer of the common latency less the lead.
+
+The lead is as large as the skew budget across crossing registers and macro
+pins allows at SS, where that budget is tightest. The macro pins are the
+earliest of these sinks, so the latest crossing register and the earliest
+macro pin set the spread:
+
+.. list-table:: Skew budget of the macro lead, SS
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Latest crossing register above the common latency
+     - 14
+   * - Lead of the macro pins
+     - 34
+   * - Settling of a trunk, half a delay buffer
+     - 12
+   * - Spread of the pins within a group
+     - 5
+   * - Placement estimate against the extracted layout
+     - 14
+   * - Total, against the limit of 80
+     - 79
+
+The last term was measured on run R12 between its tree stage and its
+extracted routed layout: one macro pin came 13.6 ps earlier against the
+mean of the crossing registers, and the latest crossing register 0.1 ps
+later. At TT and FF the same terms were 13.1 and 12.5 ps, and the tree
+stage reads no more spread there than at SS, so SS sets the lead. At FF
+the lead is about 23 ps against the mean of the crossing registers, so a
+flop launch of about 40 ps meets 55 ps plus 8 ps of uncertainty less
+23 ps, where a late macro clock would need about five hold buffers on each
+of over a thousand macro inputs. Read data pays the lead from a period of
+1,778 ps or 3,556 ps.
 
 Idle
 ~~~~

@@ -300,11 +300,15 @@ set common [balance_branches]
 # The register files of one buffer share a macro gate on their CLK_LL side and
 # sit side by side, so each buffer's pins are served as one group from each
 # side. A group's gate or hub stands at the middle of the group and drives
-# one buffer a pin. The pins are to arrive about 40 ps ahead of the common
-# latency, for the macros' hold time.
-set macro_lead 40.0
+# one buffer a pin. The pins are to arrive 34 ps ahead of the common latency
+# at this corner, for the macros' hold time. More would break the 80 ps skew
+# across crossing registers and macro pins once the trunks' settling step and
+# the extracted layout are allowed for.
+set macro_lead 34.0
 set hub_cell BUFx12_ASAP7_75t_SL
-set pin_cell BUFx4_ASAP7_75t_SL
+# A macro clock pin loads about 25 fF, on which a BUFx4 took 56 ps and
+# followed its input slew.
+set pin_cell BUFx12_ASAP7_75t_SL
 set delay_cell BUFx4_ASAP7_75t_SL
 
 proc add_instance {master name point} {
@@ -350,6 +354,10 @@ dict for {key iterms} $groups {
   if {[is_clock_gate $source] && $source ni $branch_cells} {
     $source setLocation {*}$middle_point
     $source setPlacementStatus PLACED
+    # The gate is part of the trunk's latency, so it is taken in SLVT like
+    # the tree cells.
+    regsub {_ASAP7_75t_[RL]$} [[$source getMaster] getName] _ASAP7_75t_SL name
+    $source swapMaster [[ord::get_db] findMaster $name]
     set root [[$source findITerm CLK] getNet]
     while {[driver $root] ni $branch_cells} {
       set root [[[driver $root] findITerm A] getNet]
@@ -371,11 +379,12 @@ dict for {key iterms} $groups {
 }
 
 # A group's clock runs from its branch root through a trunk of strong
-# buffers about 60 um apart, and then through delay buffers next to the
+# buffers at most 80 um apart, and then through delay buffers next to the
 # group, whose number is set until the pins arrive on target. The trunks
-# leave the register trees unloaded but for one input at each root.
+# leave the register trees unloaded but for one input at each root. At a
+# 60 um pitch the north groups arrived late with no delay buffer at all.
 set spine_cell BUFx12_ASAP7_75t_SL
-set spine_pitch 60.0
+set spine_pitch 80.0
 
 proc build_trunk {index count} {
   global units delay_cell spine_cell spine_pitch
