@@ -419,6 +419,27 @@ link-state changes. The configuration unit serves one request in a few
 CLK_LL cycles, so four entries cover the round trip of a control credit
 through the router.
 
+Scan
+----
+
+Every flop but the stages of the reset synchronizers is a scan flop
+(SDFHx1, which has only QN, so every link inverts). After placement the
+flops are stitched into 16 chains between ``scan_in`` and ``scan_out``,
+whose pins are at the middle of the south edge. A chain never leaves one of
+the four root branches (the free-running and gated CLK_TP branches, CLK_PB
+and CLK_LL), so no lockup latch is needed. Each branch gets chains in
+proportion to its flops, and its flops are cut by location into chains of
+equal length. An AND with ``scan_en`` at each end of a chain holds both
+ends constant in functional mode.
+
+Once the clock trees are built, the flops of each chain are ordered again,
+depth first through the tree and nearest subtree first, so that
+neighbours in a chain share a leaf buffer wherever the chain holds more
+than one flop of that leaf. A link between two leaves needs a hold buffer
+at FF in most cases, and a link within one leaf never does. The chains keep
+their flops, lengths and ports. The tree stage lists them in their final
+order for the scan shift simulation.
+
 Floorplan
 ---------
 

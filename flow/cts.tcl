@@ -156,6 +156,158 @@ foreach inst [$block getInsts] {
 puts "cts: $moved leaf buffers moved to their registers"
 detailed_placement
 
+# scan chains in tree order
+# Each chain keeps its flops and ports, but its flops are ordered again depth
+# first through the tree, nearest subtree first, so that neighbours share a
+# leaf where they can. A link between two leaves needed a hold buffer at the
+# fast corner in most cases, and a link within one leaf never did. A chain
+# stays inside one root branch, so it needs no lockup latch.
+proc clock_parent {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm A]
+  }
+  return [driver [$pin getNet]]
+}
+
+proc chain_wire {flops start} {
+  global dbu
+  set wire 0.0
+  set point $start
+  foreach inst $flops {
+    set next [center $inst]
+    set wire [expr {$wire + (abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])) / double($dbu)}]
+    set point $next
+  }
+  return $wire
+}
+
+# middle and flop count of a subtree, as far as the chain reaches
+proc subtree_center {node} {
+  global children weights
+  if {![dict exists $weights $node]} {
+    if {[dict exists $children $node]} {
+      set x 0
+      set y 0
+      set count 0
+      foreach child [dict get $children $node] {
+        lassign [subtree_center $child] child_x child_y weight
+        incr x [expr {$child_x * $weight}]
+        incr y [expr {$child_y * $weight}]
+        incr count $weight
+      }
+      dict set weights $node [list [expr {$x / $count}] [expr {$y / $count}] $count]
+    } else {
+      dict set weights $node [concat [center $node] 1]
+    }
+  }
+  return [dict get $weights $node]
+}
+
+proc tree_order {node point_name} {
+  global children
+  upvar $point_name point
+  if {![dict exists $children $node]} {
+    set point [center $node]
+    return [list $node]
+  }
+  set pending [dict get $children $node]
+  set order {}
+  while {[llength $pending]} {
+    set nearest ""
+    foreach child $pending {
+      lassign [subtree_center $child] x y
+      set gap [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+        set nearest [list $child $gap]
+      }
+    }
+    set child [lindex $nearest 0]
+    set pending [lsearch -all -inline -not -exact $pending $child]
+    lappend order {*}[tree_order $child point]
+  }
+  return $order
+}
+
+set listing [open $build/6_1_cts.chains w]
+puts $listing "chain\tclock\tlength\tinverted\tflops"
+set wire_before 0.0
+set wire_after 0.0
+set changes_before 0
+set changes_after 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set in_gate [$block findInst scan_in_gate_$index]
+  set out_gate [$block findInst scan_out_gate_$index]
+  set first_net [output_net $in_gate]
+  set flops {}
+  set net $first_net
+  while 1 {
+    set next [lmap iterm [loads $net] {
+      if {[[$iterm getMTerm] getName] eq "SI" || [$iterm getInst] eq $out_gate} { $iterm getInst } else continue
+    }]
+    if {[llength $next] != 1} {
+      error "cts: chain $index branches or breaks at net [$net getName]"
+    }
+    if {[lindex $next 0] eq $out_gate} break
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+
+  set children [dict create]
+  set weights [dict create]
+  set root ""
+  foreach inst $flops {
+    set node $inst
+    while {$node ni $branch_cells} {
+      set parent [clock_parent $node]
+      set known [dict exists $children $parent]
+      dict lappend children $parent $node
+      if {$known} break
+      set node $parent
+    }
+    if {$node in $branch_cells} {
+      if {$root ne "" && $node ne $root} {
+        error "cts: chain $index spans the branches [$root getName] and [$node getName]"
+      }
+      set root $node
+    }
+  }
+  set start [lrange [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation] 1 2]
+  set point $start
+  set order [tree_order $root point]
+  if {[llength $order] != [llength $flops]} {
+    error "cts: chain $index orders [llength $order] of [llength $flops] flops"
+  }
+
+  foreach sequence [list $flops $order] count {changes_before changes_after} {
+    for {set position 1} {$position < [llength $sequence]} {incr position} {
+      if {[clock_parent [lindex $sequence $position]] ne [clock_parent [lindex $sequence $position-1]]} {
+        incr $count
+      }
+    }
+  }
+  set wire_before [expr {$wire_before + [chain_wire $flops $start]}]
+  set wire_after [expr {$wire_after + [chain_wire $order $start]}]
+
+  set previous $first_net
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set last [$out_gate findITerm A]
+  $last disconnect
+  $last connect $previous
+
+  puts $listing [join [list $index [[output_net $root] getName] [llength $order] [expr {[llength $order] % 2}] \
+    [lmap inst $order {$inst getName}]] "\t"]
+}
+close $listing
+set chain_summary [format "scan chains: %d leaf changes before, %d after; wire %.0f um before, %.0f um after" \
+  $changes_before $changes_after $wire_before $wire_after]
+puts "cts: $chain_summary"
+
 # timing with the tree
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree exists.
@@ -465,6 +617,7 @@ set balance [llength [lmap inst [$block getInsts] {
 }]]
 puts $report "\nbuffers: $stripped taken out at the root, $balance at the branch roots, $moved leaf buffers moved to their registers"
 puts $report "trunk delay buffers by group: [dict values $lengths]"
+puts $report $chain_summary
 
 # slew and load of the new clock cells
 repair_design

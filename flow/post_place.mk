@@ -17,8 +17,10 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 scan: $(BUILD)/5_scan.odb
 
 # clock trees, then setup at the slow corner and hold at the fast one, each
-# in a session of its own. The last session repairs hold in shift mode, on
-# the chains and from the scan inputs.
+# in a session of its own. The tree session orders each chain's flops again
+# along the tree and writes the chains as they then stand to 6_1_cts.chains.
+# The last session repairs hold in shift mode, on the chains and from the scan
+# inputs.
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
 	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING) $(SHIFT_SDC))
 
@@ -103,7 +105,7 @@ check-utilization:
 	DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_utilization.log flow/check_utilization.tcl
 
 scan-shift:
-	bash tests/scan_shift.sh $(BUILD)/$(FINAL).v $(BUILD)/5_scan.chains
+	bash tests/scan_shift.sh $(BUILD)/$(FINAL).v $(BUILD)/6_1_cts.chains
 
 four-state:
 	bash tests/four_state.sh

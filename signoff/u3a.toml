@@ -103,7 +103,7 @@ name = "scan_input_tied"
 build = "tclsh tests/faults/scan_input_tied.tcl"
 command = "make scan-shift FINAL=10_eco"
 says = "SCAN SHIFT FAIL"
-needs = ["$build/10_eco.v", "$build/5_scan.chains"]
+needs = ["$build/10_eco.v", "$build/6_1_cts.chains"]
 
 # late macro clock
 [[fault]]

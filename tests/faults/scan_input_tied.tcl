@@ -1,7 +1,7 @@
 set build build/u3a
 
 # middle flop of chain 3
-set chains [open $build/5_scan.chains]
+set chains [open $build/6_1_cts.chains]
 gets $chains
 while {[gets $chains line] >= 0} {
   lassign [split $line \t] chain clock length inverted flops
@@ -9,7 +9,7 @@ while {[gets $chains line] >= 0} {
 }
 close $chains
 if {$chain != 3} {
-  error "scan_input_tied: $build/5_scan.chains has no chain 3"
+  error "scan_input_tied: $build/6_1_cts.chains has no chain 3"
 }
 set flop [string map {\\ {}} [lindex $flops [expr {$length / 2}]]]
 
