@@ -27,12 +27,15 @@ run yet" exists only as a requirement of the specification at this point.
        63 ps, about five hold buffers on each of 1,100 to 2,000 macro
        inputs.
      - high
-     - Macro clock pins are placed about 40 ps early against the registers
-       that drive them, inside the 80 ps skew budget.
+     - Macro clock pins are placed 34 ps early against the common latency
+       at SS, the most that the 80 ps skew budget allows once the trunks'
+       settling step and the extracted layout are allowed for.
      - Clock tree run R05 (macro pins 20 ps early on average); runs R08
-       to R10 and R12 on the routed block (R12: macro pins 14 ps early at
-       SS on average, not the planned 40 ps, open; fast-corner hold met
-       with extracted parasitics, 4,744 hold buffers at the 20 ps margin)
+       to R10 and R12 on the routed block (R12: 14 ps early at SS on
+       average, the north groups late, 14 hold buffers at macro inputs);
+       tree stage run R13 (26 ps ahead of the crossing registers at SS,
+       23 ps at FF, 49.9 ps of spread at worst, 9 hold buffers at macro
+       inputs; not routed yet)
    * - 2
      - Columns of one 128x64 over one 32x46 macro (50.4 um) fill 101 of
        102 um of core height. No row crosses the macro band, and only M6

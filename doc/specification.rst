@@ -435,8 +435,8 @@ ends constant in functional mode.
 Once the clock trees are built, the flops of each chain are ordered again,
 depth first through the tree and nearest subtree first, so that
 neighbours in a chain share a leaf buffer wherever the chain holds more
-than one flop of that leaf. A link between two leaves needs a hold buffer
-at FF in most cases, and a link within one leaf never does. The chains keep
+than one flop of that leaf. A link between two leaves can need a hold
+buffer at FF, and a link within one leaf does not. The chains keep
 their flops, lengths and ports. The tree stage lists them in their final
 order for the scan shift simulation.
 

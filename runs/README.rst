@@ -138,3 +138,13 @@ before the clock tree.
      - 0 (router), 0 judged by the deck
      - 8,088 (cells)
      - hold met by a clock gate taken to SLVT, no ECO route; SIGNOFF OPEN, mutants alone open
+   * - `R13 <R13_tree_stage.rst>`_
+     - ``0452d0f``
+     - clock trees and repair, from R12's placement
+     - +7.0 (CLK_LL, placement parasitics)
+     - 0
+     - +19.2 (FF, functional), +18.9 (FF, shift), placement parasitics
+     - not run
+     - not run
+     - 7,729.6 (cells)
+     - macro pins 34 ps ahead of the common latency; chains ordered along the tree, tree-stage hold buffers at FF 4,744 -> 1,289

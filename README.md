@@ -102,11 +102,15 @@ budgets' reference register before any wire parasitics are estimated,
 where sign-off picks it with extracted ones (on R12's `6_3_cts_hold` at FF
 in shift mode the flow reads the worst scan input hold as -20.3 ps, and
 -19.6 ps when placement parasitics are estimated before the pick);
-the macro clock pins arrive
-about 14 ps before the crossing registers on average at SS (R12: mean
-270.3 against 284.3 ps in `check_clocks.ss.rpt`), not the planned 40 ps
-of the design review's first row, and the tree-stage hold repair at FF
-adds 4,744 hold buffers at its 20 ps margin (R12, `6_3_cts_hold.rpt`);
+in R12 the macro clock pins arrive
+about 14 ps before the crossing registers on average at SS (mean
+270.3 against 284.3 ps in `check_clocks.ss.rpt`), and the tree-stage hold
+repair at FF adds 4,744 hold buffers at its 20 ps margin, 4,057 of them on
+scan chain links (`6_3_cts_hold.rpt`); the tree stage of R13 (`0452d0f`)
+places the macro pins 34 ps ahead of the common latency and orders each
+chain along the tree, which left 1,289 hold buffers there, but no pass
+has routed or signed off that tree yet, and the chains' wire grew from
+19.4 to 27.8 mm;
 the CRC logic is written
 separately in four units; counter 20 can undercount a burst of four or
 more malformed one-word packets inside one CLK_LL cycle; the bench's hub
