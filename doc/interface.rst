@@ -643,7 +643,8 @@ header or configuration reply is waiting, a U3 request is held or CONTROL
 bit 3 is written. It drives ``sb_lfps_send`` for U1_EXIT_TIME or
 U2_EXIT_TIME cycles, ended early by ``sb_lfps_detect``, and then enters
 Recovery. An ``sb_lfps_detect`` in U1 or U2 takes the link to Recovery
-directly. Recovery lasts RECOVERY_TIME cycles and ends in U0.
+directly. Recovery lasts RECOVERY_TIME cycles and ends in U0. Section
+Leaving U1 and U2 gives the timing.
 
 U3 is entered only at the far side's request. A downstream link-state
 change to U3 is held until the adapter is quiet, with every buffer, queue
@@ -710,6 +711,66 @@ it tries again after RX_DETECT_TIME cycles. Polling drives
 ``sb_lfps_send`` until ``sb_lfps_detect`` is seen, then waits
 POLLING_TIME cycles and enters U0. ``sb_rx_termination`` is 1 in every
 state but SS.Disabled.
+
+Leaving U1 and U2
+~~~~~~~~~~~~~~~~~
+
+Edges are counted on CLK_TP and CLK_LL, which rise together at every
+CLK_LL edge. Each way out of U1 or U2 ends in Recovery, which lasts
+exactly RECOVERY_TIME CLK_LL cycles and is followed by U0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - ``sb_lfps_send``
+     - Recovery from
+   * - ``sb_lfps_detect`` first high at CLK_LL edge ``n``
+     - stays low
+     - edge ``n + 1``
+   * - A packet from the router (below), exit LFPS rising at edge ``m``
+     - high from edge ``m`` for U1_EXIT_TIME or U2_EXIT_TIME cycles
+     - the edge at which the LFPS ends
+   * - ``sb_lfps_detect`` first high at edge ``n`` during the exit LFPS
+     - falls at edge ``n + 1``
+     - edge ``n + 1``
+
+The rule for ``sb_lfps_detect`` holds in U3 as well. In U1 the link moves
+to U2 exactly U2_TIMEOUT cycles after it entered U1, and it stays in U2
+until one of the causes above.
+
+The adapter starts its exit LFPS for the packets in the table below. Let
+``t`` be the CLK_TP edge at which the last word of such a packet is taken
+at the port. ``sb_lfps_send`` then rises at the first CLK_LL edge at or
+after ``t + L``, or exactly one CLK_LL cycle later. The later edge is
+taken when the clocks are stopped for idle as the packet arrives or start
+again during it, and for some positions of the last word in the lane
+pairing of transport receive, which depend on the packets before it. When
+several such packets arrive, the earliest edge counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Last word
+     - ``L`` (CLK_TP cycles)
+   * - USB3 header with a good CRC-16, not a DPH
+     - of its header packet
+     - 24
+   * - DPH with a good CRC-16
+     - of the last segment of its DPP
+     - 24
+   * - Link-state change with code 5
+     - of the packet
+     - 26
+   * - Configuration request that writes CONTROL with bit 3 set
+     - of the packet
+     - 22
+
+A packet of the table that is taken while the link is still in U0, after
+the adapter answered LAU, starts the exit LFPS no earlier than the first
+CLK_LL edge after the entry into U1 or U2, and no later than one CLK_LL
+cycle after the edge that the table gives.
 
 Configuration
 -------------
