@@ -627,6 +627,11 @@ each taking a credit as a new header does. Leaving U0 for Rx.Detect resets
 the sequence numbers of both sides to 0, and headers not yet acknowledged
 are sent again as new headers.
 
+The adapter numbers up to three headers ahead of the port, each against a
+credit of the hub. A header that was numbered but not taken by the hub
+when the link left U0 for Recovery is sent again after Recovery and counts
+in counter 25.
+
 Power management
 ~~~~~~~~~~~~~~~~
 
@@ -971,9 +976,10 @@ read-only registers show live values.
    * - 23
      - Hub-path configuration requests, counted when served
    * - 24
-     - Headers sent to the hub for the first time
+     - Headers sent to the hub with a sequence number used for the first
+       time
    * - 25
-     - Headers sent to the hub again
+     - Headers sent to the hub again, with a sequence number used before
    * - 26
      - Payloads sent to the hub
    * - 27
