@@ -59,7 +59,6 @@
       "tb/models/fakeregfile_32x46.sv",
       "model/u3a_model.sv",
       "tb/u3a_bench.sv",
-      "tb/u3a_macro_clocks.sv",
       "tb/u3a_router.sv",
       "tb/u3a_hub.sv",
       "tb/u3a_phy.sv",

@@ -777,16 +777,6 @@ the adapter answered LAU, starts the exit LFPS no earlier than the first
 CLK_LL edge after the entry into U1 or U2, and no later than one CLK_LL
 cycle after the edge that the table gives.
 
-Idle
-~~~~
-
-In U2 with CONTROL bit 4 set the adapter stops the clocks of its buffers
-and of the units on CLK_PB. They are stopped at the latest 16 CLK_LL
-cycles after the later of the entry into U2 and the last word of a
-transport packet in either direction, and they stay stopped until a word
-arrives from the router or the link leaves U2. Meanwhile no clock pin of
-a macro has an edge.
-
 Configuration
 -------------
 
