@@ -746,36 +746,50 @@ until one of the causes above.
 
 The adapter starts its exit LFPS for the packets in the table below. Let
 ``t`` be the CLK_TP edge at which the last word of such a packet is taken
-at the port. ``sb_lfps_send`` then rises at the first CLK_LL edge at or
-after ``t + L``, or exactly one CLK_LL cycle later. The later edge is
-taken when the clocks are stopped for idle as the packet arrives or start
-again during it, and for some positions of the last word in the lane
-pairing of transport receive, which depend on the packets before it. When
-several such packets arrive, the earliest edge counts.
+at the port. ``sb_lfps_send`` rises at the first CLK_LL edge at or after
+``t + L``, where ``L`` depends on whether the adapter is running or idle
+when the first word of the packet arrives. It is running in U1, and in U2
+with CONTROL bit 4 clear. It is idle in U2 with CONTROL bit 4 set once
+64 CLK_TP cycles have passed since the entry into U2 and since the last
+word of a transport packet in either direction.
 
 .. list-table::
    :header-rows: 1
 
    * - Packet
      - Last word
-     - ``L`` (CLK_TP cycles)
+     - ``L`` running
+     - ``L`` idle
    * - USB3 header with a good CRC-16, not a DPH
      - of its header packet
      - 24
+     - 26
    * - DPH with a good CRC-16
      - of the last segment of its DPP
      - 24
+     - 26
    * - Link-state change with code 5
      - of the packet
      - 26
+     - 27
    * - Configuration request that writes CONTROL with bit 3 set
      - of the packet
      - 22
+     - 23
+
+The edge is exact for the packets of the table other than a DPH. For a
+DPH, whose header packet already starts the clocks, and for any packet
+that arrives in U2 with CONTROL bit 4 set before the adapter counts as
+idle, the exit LFPS rises no earlier than the running edge and no later
+than one CLK_LL cycle after the idle edge. The edge then depends on the
+lane of transport receive that takes the last word, which follows from
+the packets before it, and on when the clocks stop and start again. When
+several such packets arrive, the earliest edge counts.
 
 A packet of the table that is taken while the link is still in U0, after
 the adapter answered LAU, starts the exit LFPS no earlier than the first
 CLK_LL edge after the entry into U1 or U2, and no later than one CLK_LL
-cycle after the edge that the table gives.
+cycle after the running edge that the table gives.
 
 Configuration
 -------------
