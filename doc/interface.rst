@@ -627,6 +627,11 @@ each taking a credit as a new header does. Leaving U0 for Rx.Detect resets
 the sequence numbers of both sides to 0, and headers not yet acknowledged
 are sent again as new headers.
 
+The adapter numbers up to three headers ahead of the port, each against a
+credit of the hub. A header that was numbered but not taken by the hub
+when the link left U0 for Recovery is sent again after Recovery and counts
+in counter 25.
+
 Power management
 ~~~~~~~~~~~~~~~~
 
@@ -643,7 +648,8 @@ header or configuration reply is waiting, a U3 request is held or CONTROL
 bit 3 is written. It drives ``sb_lfps_send`` for U1_EXIT_TIME or
 U2_EXIT_TIME cycles, ended early by ``sb_lfps_detect``, and then enters
 Recovery. An ``sb_lfps_detect`` in U1 or U2 takes the link to Recovery
-directly. Recovery lasts RECOVERY_TIME cycles and ends in U0.
+directly. Recovery lasts RECOVERY_TIME cycles and ends in U0. Section
+Leaving U1 and U2 gives the timing.
 
 U3 is entered only at the far side's request. A downstream link-state
 change to U3 is held until the adapter is quiet, with every buffer, queue
@@ -710,6 +716,80 @@ it tries again after RX_DETECT_TIME cycles. Polling drives
 ``sb_lfps_send`` until ``sb_lfps_detect`` is seen, then waits
 POLLING_TIME cycles and enters U0. ``sb_rx_termination`` is 1 in every
 state but SS.Disabled.
+
+Leaving U1 and U2
+~~~~~~~~~~~~~~~~~
+
+Edges are counted on CLK_TP and CLK_LL, which rise together at every
+CLK_LL edge. Each way out of U1 or U2 ends in Recovery, which lasts
+exactly RECOVERY_TIME CLK_LL cycles and is followed by U0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - ``sb_lfps_send``
+     - Recovery from
+   * - ``sb_lfps_detect`` first high at CLK_LL edge ``n``
+     - stays low
+     - edge ``n + 1``
+   * - A packet from the router (below), exit LFPS rising at edge ``m``
+     - high from edge ``m`` for U1_EXIT_TIME or U2_EXIT_TIME cycles
+     - the edge at which the LFPS ends
+   * - ``sb_lfps_detect`` first high at edge ``n`` during the exit LFPS
+     - falls at edge ``n + 1``
+     - edge ``n + 1``
+
+The rule for ``sb_lfps_detect`` holds in U3 as well. In U1 the link moves
+to U2 exactly U2_TIMEOUT cycles after it entered U1, and it stays in U2
+until one of the causes above.
+
+The adapter starts its exit LFPS for the packets in the table below. Let
+``t`` be the CLK_TP edge at which the last word of such a packet is taken
+at the port. ``sb_lfps_send`` rises at the first CLK_LL edge at or after
+``t + L``, where ``L`` depends on whether the adapter is running or idle
+when the first word of the packet arrives. It is running in U1, and in U2
+with CONTROL bit 4 clear. It is idle in U2 with CONTROL bit 4 set once
+64 CLK_TP cycles have passed since the entry into U2 and since the last
+word of a transport packet in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Last word
+     - ``L`` running
+     - ``L`` idle
+   * - USB3 header with a good CRC-16, not a DPH
+     - of its header packet
+     - 24
+     - 26
+   * - DPH with a good CRC-16
+     - of the last segment of its DPP
+     - 24
+     - 26
+   * - Link-state change with code 5
+     - of the packet
+     - 26
+     - 27
+   * - Configuration request that writes CONTROL with bit 3 set
+     - of the packet
+     - 22
+     - 23
+
+The edge is exact for the packets of the table other than a DPH. For a
+DPH, whose header packet already starts the clocks, and for any packet
+that arrives in U2 with CONTROL bit 4 set before the adapter counts as
+idle, the exit LFPS rises no earlier than the running edge and no later
+than one CLK_LL cycle after the idle edge. The edge then depends on the
+lane of transport receive that takes the last word, which follows from
+the packets before it, and on when the clocks stop and start again. When
+several such packets arrive, the earliest edge counts.
+
+A packet of the table that is taken while the link is still in U0, after
+the adapter answered LAU, starts the exit LFPS no earlier than the first
+CLK_LL edge after the entry into U1 or U2, and no later than one CLK_LL
+cycle after the running edge that the table gives.
 
 Configuration
 -------------
@@ -900,9 +980,10 @@ read-only registers show live values.
    * - 23
      - Hub-path configuration requests, counted when served
    * - 24
-     - Headers sent to the hub for the first time
+     - Headers sent to the hub with a sequence number used for the first
+       time
    * - 25
-     - Headers sent to the hub again
+     - Headers sent to the hub again, with a sequence number used before
    * - 26
      - Payloads sent to the hub
    * - 27
