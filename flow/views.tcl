@@ -1,9 +1,10 @@
 source [file dirname [info script]]/timing.tcl
 
-# Hand-off views of the final layout for the level above: the abstract LEF,
-# and a Liberty timing model for one corner a session. With several corners
-# loaded, the fast model would take the slow corner's clock-to-output and
-# hide hold misses at the level above.
+# The views run beside the whole sign-off run.
+set_thread_count 2
+
+# With several corners loaded, the fast model would take the slow corner's
+# clock-to-output and hide hold misses at the level above.
 if {[llength $corners] != 1} {
   error "views: run with CORNERS set to one corner, not $corners"
 }
@@ -12,38 +13,150 @@ set database $::env(DATABASE)
 set views $build/views
 file mkdir $views
 
-# The model is written from the functional constraints without the driving
-# cell of the ports, which would otherwise count into every arc; the level
-# above drives the ports with its own cells. A run-time copy of the SDC
-# leaves that line out.
-set sdc [open constraints/u3a.func.sdc r]
-set text [read $sdc]
-close $sdc
-set lines {}
-foreach line [split $text "\n"] {
-  if {[string match "set_driving_cell *" $line]} continue
-  lappend lines $line
-}
-if {[llength $lines] == [llength [split $text "\n"]]} {
-  error "views: the functional SDC has no set_driving_cell line to leave out"
-}
-set model_sdc $views/u3a.model.sdc
-set channel [open $model_sdc w]
-puts -nonewline $channel [join $lines "\n"]
-close $channel
-
-set ::env(SDC) $model_sdc
+# The model SDC has no driving cell, which would otherwise count into every
+# arc, and no uncertainty, which the level above adds.
+set ::env(SDC) constraints/u3a.model.sdc
 set ::clock_tree_built 1
 load_design $build/$database.odb
 read_spef $build/$database.$corner.spef
 
-write_timing_model -library_name u3a_$corner -cell_name u3a $views/u3a.$corner.lib
+# setup and hold with derates
+# A setup arc must hold the late data path against the early clock, and a hold
+# arc the early data path against the late clock. Both are read as slacks from
+# an ideal launch at the port, so each margin is the period less the setup
+# slack, or the hold slack negated.
+set period 888.889
+create_clock -name PORT_EDGE -period $period
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk_tp scan_clk}} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay 0 -clock PORT_EDGE $data_inputs
+set margins [dict create]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set setup [get_property $port slack_max_$edge]
+    set hold [get_property $port slack_min_$edge]
+    if {$setup ne "INF"} {
+      dict set margins $name setup_rising $edge [expr {$period - $setup}]
+    }
+    if {$hold ne "INF"} {
+      dict set margins $name hold_rising $edge [expr {-$hold}]
+    }
+  }
+}
+
+# clock-to-output at the load of the model SDC
+# write_timing_model takes each output's table from the late analysis, with
+# the port's own wire left out. Each table is shifted so that at this load
+# it gives the session's nominal arrival, late in the model and early in its
+# twin for the early analysis. The level above derates both as any cell.
+foreach side {early late} {
+  foreach kind {cell_delay net_delay} {
+    set_timing_derate -$side -$kind 1.0
+  }
+}
+set_output_delay 0 -clock PORT_EDGE [all_outputs]
+set arrivals [dict create]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set late [get_property $port slack_max_$edge]
+    if {$late ne "INF"} {
+      dict set arrivals $name late $edge [expr {$period - $late}]
+      dict set arrivals $name early $edge [get_property $port slack_min_$edge]
+      dict set arrivals $name load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    }
+  }
+}
+
+# nominal model
+# write_timing_model leaves the derates out of every arc, and it leaves the
+# output loads changed, so it comes after the timing above.
+set nominal $views/u3a.$corner.nominal.lib
+write_timing_model -library_name u3a_$corner -cell_name u3a $nominal
+
+# table value at a load, by linear interpolation
+proc table_value {indices values load} {
+  set last [expr {[llength $indices] - 1}]
+  set segment 0
+  while {$segment < $last - 1 && $load > [lindex $indices $segment+1]} {
+    incr segment
+  }
+  lassign [lrange $indices $segment $segment+1] x0 x1
+  lassign [lrange $values $segment $segment+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set source [open $nominal r]
+set late_library [open $views/u3a.$corner.lib w]
+set early_library [open $views/u3a.$corner.min.lib w]
+set pin ""
+set role ""
+set edge ""
+set capacitance 0.0
+set indices {}
+set replaced 0
+set shifted 0
+while {[gets $source line] >= 0} {
+  set late_line $line
+  set early_line $line
+  if {[regexp {^library \(u3a_\w+\)} $line]} {
+    set early_line "library (u3a_${corner}_min) \{"
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set role ""
+  } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
+  } elseif {[regexp {timing_type : (\w+);} $line -> role]} {
+  } elseif {[regexp {(rise|fall)_constraint} $line -> edge]} {
+  } elseif {[regexp {cell_(rise|fall)} $line -> edge]} {
+  } elseif {[regexp {(rise|fall)_transition} $line]} {
+    set edge ""
+  } elseif {[regexp {index_1\("([^"]*)"\)} $line -> text]} {
+    set indices [split [string map {" " ""} $text] ,]
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);)} $line -> head text tail]} {
+    if {$role in {setup_rising hold_rising}} {
+      if {![dict exists $margins $pin $role $edge]} {
+        error "views: $pin has a $role $edge arc in the model but no slack in the timing"
+      }
+      set late_line [format "%s%.5f%s" $head [dict get $margins $pin $role $edge] $tail]
+      set early_line $late_line
+      incr replaced
+    } elseif {$role eq "rising_edge" && $edge ne ""} {
+      if {![dict exists $arrivals $pin late $edge]} {
+        error "views: $pin has a clock-to-output $edge arc in the model but no arrival in the timing"
+      }
+      set values [split [string map {" " ""} $text] ,]
+      set load [expr {$capacitance + [dict get $arrivals $pin load]}]
+      set at_load [table_value $indices $values $load]
+      foreach {side channel} {late late_line early early_line} {
+        set shift [expr {[dict get $arrivals $pin $side $edge] - $at_load}]
+        set $channel "$head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail"
+      }
+      incr shifted
+    }
+  }
+  puts $late_library $late_line
+  puts $early_library $early_line
+}
+close $source
+close $late_library
+close $early_library
+file delete $nominal
+if {!$replaced || !$shifted} {
+  error "views: the model has no setup, hold or clock-to-output arc"
+}
+puts "views: u3a.$corner.lib and u3a.$corner.min.lib, $replaced setup and hold values from the derated timing, $shifted clock-to-output tables shifted"
+
+# layout, netlist and constraints, once
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/u3a.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/u3a.v
-  file copy -force constraints/u3a.func.sdc $views/u3a.func.sdc
-  file copy -force constraints/u3a.shift.sdc $views/u3a.shift.sdc
-  file copy -force constraints/u3a.scan.sdc $views/u3a.scan.sdc
+  foreach mode {func shift scan} {
+    file copy -force constraints/u3a.$mode.sdc $views/u3a.$mode.sdc
+  }
   file copy -force $build/$database.gds $views/u3a.gds
 }
 file copy -force $build/$database.$corner.spef $views/u3a.$corner.spef
