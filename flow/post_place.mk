@@ -114,8 +114,8 @@ idle-power:
 post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
-# each, late and early), netlist, SPEF, the SDC of each mode and GDS in
-# $(BUILD)/views
+# each, late and early), netlist, SPEF, the SDC of each mode, the context of
+# the level above and GDS in $(BUILD)/views
 views:
 	for corner in ss tt ff; do \
 	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \

@@ -154,7 +154,7 @@ puts "views: u3a.$corner.lib and u3a.$corner.min.lib, $replaced setup and hold v
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/u3a.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/u3a.v
-  foreach mode {func shift scan} {
+  foreach mode {func shift scan context} {
     file copy -force constraints/u3a.$mode.sdc $views/u3a.$mode.sdc
   }
   file copy -force $build/$database.gds $views/u3a.gds
