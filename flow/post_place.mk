@@ -115,11 +115,17 @@ post-place-checks: check-clocks check-slvt check-utilization scan-shift four-sta
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
 # each, late and early), netlist, SPEF, the SDC of each mode, the context of
-# the level above and GDS in $(BUILD)/views
+# the level above, the insertion delay at the port registers and GDS in
+# $(BUILD)/views
+VIEWS := $(BUILD)/views
+
 views:
 	for corner in ss tt ff; do \
 	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
 	done
+	{ printf '%-10s %-6s %9s %8s %8s %8s\n' interface corner registers min mean max; \
+	  cat $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt; } > $(VIEWS)/u3a.insertion.rpt
+	rm -f $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt
 
 # sign-off
 # The routed layout is extracted by sign-off first; the ECO works against

@@ -150,6 +150,47 @@ if {!$replaced || !$shifted} {
 }
 puts "views: u3a.$corner.lib and u3a.$corner.min.lib, $replaced setup and hold values from the derated timing, $shifted clock-to-output tables shifted"
 
+# insertion delay at the port registers
+# Every register is on CLK_TP here, so this is the nominal latency from the
+# clk_tp pin that the model's arcs hold.
+set register_clocks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  dict set register_clocks [get_full_name [$pin instance]] $pin
+}
+set report [open $views/u3a.insertion.$corner.rpt w]
+foreach {interface patterns} {transport {tp_*} hub {hub_*} sideband {sb_*} div_sync {div_sync}} {
+  set registers [dict create]
+  set inputs [get_ports -filter "direction == input" $patterns]
+  set outputs [get_ports -filter "direction == output" $patterns]
+  set pins {}
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend pins [get_property $path_end endpoint]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend pins [get_property $path_end startpoint]
+    }
+  }
+  foreach pin $pins {
+    set instance [get_full_name [$pin instance]]
+    if {[dict exists $register_clocks $instance]} {
+      dict set registers $instance [dict get $register_clocks $instance]
+    }
+  }
+  set times {}
+  dict for {instance pin} $registers {
+    lappend times [dict get [clock_arrivals $pin] $corner CLK_TP]
+  }
+  if {![llength $times]} {
+    error "views: no port register found for the $interface interface"
+  }
+  puts $report [format "%-10s %-6s %9d %8.1f %8.1f %8.1f" $interface $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+}
+close $report
+
 # layout, netlist and constraints, once
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/u3a.lef
