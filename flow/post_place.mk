@@ -5,7 +5,7 @@ TIMING := flow/timing.tcl constraints/u3a.func.sdc
 SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 .PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
-  check-utilization scan-shift four-state idle-power post-place-checks
+  check-utilization scan-shift four-state idle-power check-model post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -111,7 +111,15 @@ four-state:
 idle-power:
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
 
-post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
+# the Liberty model of each corner against the flat block, one session each,
+# from the views that make views wrote
+check-model:
+	status=0; for corner in ss tt ff; do \
+	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_model_flat.$$corner.log flow/check_model_flat.tcl \
+	    && CORNERS=$$corner $(OPENROAD_RUN) -log $(BUILD)/check_model.$$corner.log flow/check_model.tcl || status=1; \
+	done; exit $$status
+
+post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
 # each, late and early), netlist, SPEF, the SDC of each mode, the context of
