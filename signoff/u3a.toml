@@ -136,3 +136,13 @@ build = "openroad -no_init -no_splash -exit tests/faults/idle_request_tied.tcl"
 command = "make idle-power FINAL=10_eco"
 says = "IDLE POWER FAIL"
 needs = ["$build/10_eco.odb", "$build/10_eco.v", "$build/10_eco.tt.spef"]
+
+# context without the hub relation
+# The views are made again from the patched context, so the check runs on a
+# copy whether or not the views of the build were already written.
+[[fault]]
+name = "hub_relation_dropped"
+patch = "tests/faults/hub_relation_dropped.patch"
+command = "make views check-model FINAL=10_eco"
+says = "MODEL FAIL"
+needs = ["$build/10_eco.odb", "$build/10_eco.gds", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef"]
