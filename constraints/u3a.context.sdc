@@ -29,6 +29,12 @@ set_multicycle_path -hold -start 3 -through $hub_outputs -to [get_clocks $hub_cl
 # the 27 ps of clk_tp.
 set_clock_uncertainty -setup 107 -from [get_clocks $hub_clock] -to [get_clocks $transport_clock]
 
+# divider sync
+# div_sync is captured on the free-running CLK_TP branch, a single-cycle
+# clk_tp path that needs no exception. The hub drives it high in the clk_tp
+# cycle before a rising edge of its own divide-by-4, which fixes the phase
+# that the relation above assumes.
+
 # derates
 # The model's clock-to-output arcs are nominal and take the level above's 5%
 # derates like any cell. Its setup and hold arcs already hold the block's

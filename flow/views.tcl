@@ -74,8 +74,8 @@ foreach port [all_outputs] {
 }
 
 # nominal model
-# write_timing_model leaves the derates out of every arc, and it leaves the
-# output loads changed, so it comes after the timing above.
+# write_timing_model leaves the derates out of every arc. It also changes the
+# session's later timing of the outputs, so it comes after the timing above.
 set nominal $views/u3a.$corner.nominal.lib
 write_timing_model -library_name u3a_$corner -cell_name u3a $nominal
 
