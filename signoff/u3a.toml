@@ -93,14 +93,14 @@ reason = "the 4-bit link state code takes the values 0 to 7 on sb_link_state, so
 # control output without reset
 [[fault]]
 name = "hub_bytes_reset"
-patch = "tests/faults/hub_bytes_reset.patch"
+patch = "tests/cases/hub_bytes_reset.patch"
 command = "make four-state"
 says = "FOUR-STATE FAIL"
 
 # broken scan chain
 [[fault]]
 name = "scan_input_tied"
-build = "tclsh tests/faults/scan_input_tied.tcl"
+build = "tclsh tests/cases/scan_input_tied.tcl"
 command = "make scan-shift FINAL=10_eco"
 says = "SCAN SHIFT FAIL"
 needs = ["$build/10_eco.v", "$build/6_1_cts.chains"]
@@ -108,7 +108,7 @@ needs = ["$build/10_eco.v", "$build/6_1_cts.chains"]
 # late macro clock
 [[fault]]
 name = "late_macro_clock"
-build = "openroad -no_init -no_splash -exit tests/faults/late_macro_clock.tcl"
+build = "openroad -no_init -no_splash -exit tests/cases/late_macro_clock.tcl"
 command = "make check-clocks FINAL=10_eco"
 says = "CLOCKS FAIL"
 needs = ["$build/10_eco.odb", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef"]
@@ -116,7 +116,7 @@ needs = ["$build/10_eco.odb", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", 
 # logic moved to slvt
 [[fault]]
 name = "slvt_swap"
-build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+build = "openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl"
 command = "make check-slvt FINAL=10_eco"
 says = "SLVT FAIL"
 needs = ["$build/10_eco.odb"]
@@ -124,7 +124,7 @@ needs = ["$build/10_eco.odb"]
 # floorplan sized for 60%
 [[fault]]
 name = "floorplan_at_60"
-build = "openroad -no_init -no_splash -exit tests/faults/floorplan_at_60.tcl"
+build = "openroad -no_init -no_splash -exit tests/cases/floorplan_at_60.tcl"
 command = "make check-utilization FINAL=10_eco"
 says = "UTILIZATION FAIL"
 needs = ["$build/2_floorplan.odb", "$build/10_eco.odb"]
@@ -132,7 +132,7 @@ needs = ["$build/2_floorplan.odb", "$build/10_eco.odb"]
 # idle request tied low
 [[fault]]
 name = "idle_request_tied"
-build = "openroad -no_init -no_splash -exit tests/faults/idle_request_tied.tcl"
+build = "openroad -no_init -no_splash -exit tests/cases/idle_request_tied.tcl"
 command = "make idle-power FINAL=10_eco"
 says = "IDLE POWER FAIL"
 needs = ["$build/10_eco.odb", "$build/10_eco.v", "$build/10_eco.tt.spef"]
@@ -142,7 +142,7 @@ needs = ["$build/10_eco.odb", "$build/10_eco.v", "$build/10_eco.tt.spef"]
 # copy whether or not the views of the build were already written.
 [[fault]]
 name = "hub_relation_dropped"
-patch = "tests/faults/hub_relation_dropped.patch"
+patch = "tests/cases/hub_relation_dropped.patch"
 command = "make views check-model FINAL=10_eco"
 says = "MODEL FAIL"
 needs = ["$build/10_eco.odb", "$build/10_eco.gds", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef"]

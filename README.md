@@ -155,7 +155,7 @@ Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in
 checks are `make four-state`, `make scan-shift`, `make check-clocks`
 (skew and insertion delay at SS, TT and FF), `make check-slvt`,
 `make check-utilization` and `make idle-power`; sign-off's `faults` check
-plants a bad input for each of them (`tests/faults/`) and requires it to
+plants a bad input for each of them (`tests/cases/`) and requires it to
 fail. In R12 one call from an empty build folder took 3 h 02 min:
 synthesis to global route 27 minutes, detailed routing 1 h 23 min at 12
 threads, fill, GDS and extraction 7 minutes, the ECO 12 minutes with no
