@@ -76,6 +76,15 @@ proc load_design {checkpoint {spef ""} {ungate 0}} {
     read_spef $spef
   }
   source $platform/setRC.tcl
+  # The platform's layer RC was fitted on other designs and reads M2 up to
+  # 55% more resistive than extraction does here. M2 to M7 take the values
+  # fitted to sign-off's extraction of R12's routed layout (run R13).
+  set_layer_rc -layer M2 -resistance 2.970E-02 -capacitance 1.696E-01
+  set_layer_rc -layer M3 -resistance 3.128E-02 -capacitance 1.504E-01
+  set_layer_rc -layer M4 -resistance 1.801E-02 -capacitance 1.772E-01
+  set_layer_rc -layer M5 -resistance 1.899E-02 -capacitance 1.776E-01
+  set_layer_rc -layer M6 -resistance 1.187E-02 -capacitance 1.940E-01
+  set_layer_rc -layer M7 -resistance 1.250E-02 -capacitance 1.808E-01
   # Clock nets are routed on M5 and above, not at the platform's average.
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
