@@ -16,9 +16,14 @@ check_antennas -report_file $build/7_grt_antenna.rpt
 
 # setup with global-route parasitics
 estimate_parasitics -global_routing
-set report [open $build/7_grt.rpt w]
+set report [open $build/7_1_grt.rpt w]
 puts $report "slack at $corners with global-route parasitics, before repair"
 slack_table $report
+# The incremental route must start before the repairs, or it sees none of
+# their changes. R12 started it after them, and 177 pins on 168 nets of its
+# global route had no wire.
+global_route -start_incremental
+
 # Once routed, scan flops whose QN also runs to the next chain link were up
 # to 20% over the slew limit, so slew is repaired with that margin here.
 # repair_design leaves nets alone that case analysis holds constant, so the
@@ -29,7 +34,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/7_grt_congestion_after.rpt
 write_guides $build/7_grt.guide
 estimate_parasitics -global_routing
@@ -37,4 +41,4 @@ puts $report "\nafter repair"
 slack_table $report
 close $report
 
-write_db $build/7_grt.odb
+write_db $build/7_1_grt.odb
