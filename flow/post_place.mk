@@ -16,26 +16,26 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 
 scan: $(BUILD)/5_scan.odb
 
-# clock trees, then setup at the slow corner and hold at the fast one, each
-# in a session of its own. The last session repairs hold in shift mode, on
-# the chains and from the scan inputs.
+# clock trees, then setup and hold at the slow corner
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
-	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING) $(SHIFT_SDC))
+	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/6_1_cts.log flow/cts.tcl
-	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_2_cts_setup.odb $(OPENROAD_RUN) -log $(BUILD)/6_2_cts_setup.log flow/repair.tcl
-	CORNERS=ff INPUT=6_2_cts_setup.odb OUTPUT=6_3_cts_hold.odb $(OPENROAD_RUN) -log $(BUILD)/6_3_cts_hold.log flow/repair.tcl
-	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=6_3_cts_hold.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
+	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
 
 cts: $(BUILD)/6_cts.odb
 
-# global route
+# global route with slew and setup repair at the slow corner, then hold at
+# the fast one on global-route parasitics, each mode in a session of its own.
+# The shift-mode session repairs the chains and the paths from the scan inputs.
 $(BUILD)/7_grt.inputs: $(BUILD)/6_cts.odb FORCE
-	$(call inputs,$< flow/grt.tcl flow/route_layers.tcl $(TIMING))
+	$(call inputs,$< flow/grt.tcl flow/hold.tcl flow/route_layers.tcl $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.inputs
-	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/grt.tcl
+	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_1_grt.log flow/grt.tcl
+	CORNERS=ff INPUT=7_1_grt.odb OUTPUT=7_2_grt_hold.odb $(OPENROAD_RUN) -log $(BUILD)/7_2_grt_hold.log flow/hold.tcl
+	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=7_2_grt_hold.odb OUTPUT=7_grt.odb $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/hold.tcl
 
 grt: $(BUILD)/7_grt.odb
 

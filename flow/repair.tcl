@@ -20,19 +20,13 @@ set cells [llength [[ord::get_db_block] getInsts]]
 # The kit's delay cells take less area than buffer chains for the macro
 # inputs' 50 ps of hold.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-if {$corner eq "ff"} {
-  # Placement parasitics read fast-corner hold about 19 ps better than the
-  # extracted routed layout did on an earlier placement of this block, so
-  # hold is repaired here to 20 ps beyond the constraint.
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 30
-} else {
-  repair_design
-  # Passes are capped so that a design far from closure still reaches routing
-  # in bounded time, with its misses in the report.
-  repair_timing -setup -repair_tns 100 -max_passes 10
-  # Hold is judged at the slow corner too, where the trees spread further.
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-}
+repair_design
+# Passes are capped so that a design far from closure still reaches routing
+# in bounded time, with its misses in the report.
+repair_timing -setup -repair_tns 100 -max_passes 10
+# Hold is judged at the slow corner too, where the trees spread further. The
+# fast corner is repaired after global routing (hold.tcl).
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/timing.tcl
+
+# One corner a session, for the reason given in repair.tcl.
+if {[llength $corners] != 1} {
+  error "hold: run with CORNERS set to one corner, not $corners"
+}
+set corner [lindex $corners 0]
+
+set ::clock_tree_built 1
+load_design $build/$::env(INPUT)
+source [file dirname [info script]]/route_layers.tcl
+
+# The routes of the previous session are read back from the database, and
+# every net that the repair touches is routed again below.
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
+puts $report "before hold repair at $corner, global-route parasitics"
+slack_table $report
+set cells [llength [[ord::get_db_block] getInsts]]
+
+# On R12's layout, global-route parasitics read fast-corner hold at most
+# 11.2 ps better than sign-off's extraction at 99.9% of the 4,989 endpoints
+# within 30 ps of the limit, and 15.3 ps at worst. The margin covers all but
+# two of them, and the ECO's threshold swaps cover those.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
+write_guides $build/7_grt.guide
+estimate_parasitics -global_routing
+
+puts $report "\nafter hold repair at $corner, [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
+slack_table $report
+puts $report "\nclock latency at $corner, ps"
+clock_table [clock_sinks] $report
+close $report
+write_db $build/$::env(OUTPUT)
