@@ -6,7 +6,7 @@ load_design $build/6_cts.odb
 # layers
 source [file dirname [info script]]/route_layers.tcl
 
-global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/7_1_grt_congestion.rpt -verbose
 write_guides $build/7_grt.guide
 
 # antennas
@@ -34,7 +34,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build/7_grt_congestion_after.rpt
+global_route -end_incremental -congestion_report_file $build/7_1_grt_congestion_after.rpt
 write_guides $build/7_grt.guide
 estimate_parasitics -global_routing
 puts $report "\nafter repair"

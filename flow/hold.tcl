@@ -15,7 +15,8 @@ source [file dirname [info script]]/route_layers.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
+set name [file rootname $::env(OUTPUT)]
+set report [open $build/$name.rpt w]
 puts $report "before hold repair at $corner, global-route parasitics"
 slack_table $report
 set cells [llength [[ord::get_db_block] getInsts]]
@@ -23,12 +24,17 @@ set cells [llength [[ord::get_db_block] getInsts]]
 # On R12's layout, global-route parasitics read fast-corner hold at most
 # 11.2 ps better than sign-off's extraction at 99.9% of the 4,989 endpoints
 # within 30 ps of the limit, and 15.3 ps at worst. The margin covers all but
-# two of them, and the ECO's threshold swaps cover those.
+# two of them, which are left to the ECO's threshold swaps.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${name}_congestion_incremental.rpt
+
+# The incremental route of R13's 1,947 functional hold buffers left 346
+# overflows, which the full route with the stage's congestion iterations
+# clears, so the block is routed globally again.
+global_route -congestion_iterations 50 -congestion_report_file $build/${name}_congestion.rpt -verbose
 write_guides $build/7_grt.guide
 estimate_parasitics -global_routing
 
