@@ -32,9 +32,16 @@ check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/${name}_congestion_incremental.rpt
 
 # The incremental route of R13's 1,947 functional hold buffers left 346
-# overflows, which the full route with the stage's congestion iterations
-# clears, so the block is routed globally again.
-global_route -congestion_iterations 50 -congestion_report_file $build/${name}_congestion.rpt -verbose
+# overflows, which a full route with the stage's congestion iterations
+# clears. The full route changes the wires that the repair was timed on
+# (CLK_PB hold fell from +12 to -13.3 ps), so hold is repaired once more.
+global_route -congestion_iterations 50 -congestion_report_file $build/${name}_congestion_full.rpt -verbose
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${name}_congestion.rpt
 write_guides $build/7_grt.guide
 estimate_parasitics -global_routing
 
