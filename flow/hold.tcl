@@ -29,19 +29,23 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 detailed_placement
 check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/${name}_congestion_incremental.rpt
+global_route -end_incremental -allow_congestion -verbose
 
 # The incremental route of R13's 1,947 functional hold buffers left 346
 # overflows, which a full route with the stage's congestion iterations
 # clears. The full route changes the wires that the repair was timed on
 # (CLK_PB hold fell from +12 to -13.3 ps), so hold is repaired once more.
-global_route -congestion_iterations 50 -congestion_report_file $build/${name}_congestion_full.rpt -verbose
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/${name}_congestion.rpt
+# Only the first hold session routes in full, because a later full route
+# would undo the hold of the sessions before it.
+if {[info exists ::env(FULL_ROUTE)] && $::env(FULL_ROUTE)} {
+  global_route -congestion_iterations 50 -verbose
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion -verbose
+}
 write_guides $build/7_grt.guide
 estimate_parasitics -global_routing
 

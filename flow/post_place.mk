@@ -34,7 +34,7 @@ $(BUILD)/7_grt.inputs: $(BUILD)/6_cts.odb FORCE
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_1_grt.log flow/grt.tcl
-	CORNERS=ff INPUT=7_1_grt.odb OUTPUT=7_2_grt_hold.odb $(OPENROAD_RUN) -log $(BUILD)/7_2_grt_hold.log flow/hold.tcl
+	CORNERS=ff FULL_ROUTE=1 INPUT=7_1_grt.odb OUTPUT=7_2_grt_hold.odb $(OPENROAD_RUN) -log $(BUILD)/7_2_grt_hold.log flow/hold.tcl
 	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=7_2_grt_hold.odb OUTPUT=7_grt.odb $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/hold.tcl
 
 grt: $(BUILD)/7_grt.odb
