@@ -27,15 +27,17 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 cts: $(BUILD)/6_cts.odb
 
 # global route with slew and setup repair at the slow corner, then hold at
-# the fast one on global-route parasitics, each mode in a session of its own.
-# The shift-mode session repairs the chains and the paths from the scan inputs.
+# the fast one on global-route parasitics, each mode in a session of its own,
+# and setup at the slow corner again. The shift-mode session repairs the
+# chains and the paths from the scan inputs.
 $(BUILD)/7_grt.inputs: $(BUILD)/6_cts.odb FORCE
-	$(call inputs,$< flow/grt.tcl flow/hold.tcl flow/route_layers.tcl $(TIMING) $(SHIFT_SDC))
+	$(call inputs,$< flow/grt.tcl flow/grt_repair.tcl flow/route_layers.tcl $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_1_grt.log flow/grt.tcl
-	CORNERS=ff FULL_ROUTE=1 INPUT=7_1_grt.odb OUTPUT=7_2_grt_hold.odb $(OPENROAD_RUN) -log $(BUILD)/7_2_grt_hold.log flow/hold.tcl
-	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=7_2_grt_hold.odb OUTPUT=7_grt.odb $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/hold.tcl
+	CORNERS=ff FULL_ROUTE=1 INPUT=7_1_grt.odb OUTPUT=7_2_grt_hold.odb $(OPENROAD_RUN) -log $(BUILD)/7_2_grt_hold.log flow/grt_repair.tcl
+	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=7_2_grt_hold.odb OUTPUT=7_3_grt_shift.odb $(OPENROAD_RUN) -log $(BUILD)/7_3_grt_shift.log flow/grt_repair.tcl
+	CORNERS=ss INPUT=7_3_grt_shift.odb OUTPUT=7_grt.odb $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/grt_repair.tcl
 
 grt: $(BUILD)/7_grt.odb
 

@@ -25,7 +25,7 @@ repair_design
 # in bounded time, with its misses in the report.
 repair_timing -setup -repair_tns 100 -max_passes 10
 # Hold is judged at the slow corner too, where the trees spread further. The
-# fast corner is repaired after global routing (hold.tcl).
+# fast corner is repaired after global routing (grt_repair.tcl).
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 check_placement

@@ -2,7 +2,7 @@ source [file dirname [info script]]/timing.tcl
 
 # One corner a session, for the reason given in repair.tcl.
 if {[llength $corners] != 1} {
-  error "hold: run with CORNERS set to one corner, not $corners"
+  error "grt_repair: run with CORNERS set to one corner, not $corners"
 }
 set corner [lindex $corners 0]
 
@@ -17,16 +17,23 @@ estimate_parasitics -global_routing
 
 set name [file rootname $::env(OUTPUT)]
 set report [open $build/$name.rpt w]
-puts $report "before hold repair at $corner, global-route parasitics"
+puts $report "before repair at $corner, global-route parasitics"
 slack_table $report
 set cells [llength [[ord::get_db_block] getInsts]]
 
-# On R12's layout, global-route parasitics read fast-corner hold at most
-# 11.2 ps better than sign-off's extraction at 99.9% of the 4,989 endpoints
-# within 30 ps of the limit, and 15.3 ps at worst. The margin covers all but
-# two of them, which are left to the ECO's threshold swaps.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+if {$corner eq "ff"} {
+  # On R12's layout, global-route parasitics read fast-corner hold at most
+  # 11.2 ps better than sign-off's extraction at 99.9% of the 4,989
+  # endpoints within 30 ps of the limit, and 15.3 ps at worst. The margin
+  # covers all but two of them, which are left to the ECO's threshold swaps.
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+} else {
+  # The hold buffers and the full route of the fast-corner sessions cost R13
+  # 62 ps of setup at SS (CLK_PB +35.8 to -26.7 ps), so setup is repaired
+  # once more after them.
+  repair_timing -setup -repair_tns 100 -max_passes 10
+}
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -verbose
@@ -49,7 +56,7 @@ if {[info exists ::env(FULL_ROUTE)] && $::env(FULL_ROUTE)} {
 write_guides $build/7_grt.guide
 estimate_parasitics -global_routing
 
-puts $report "\nafter hold repair at $corner, [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
+puts $report "\nafter repair at $corner, [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells added"
 slack_table $report
 puts $report "\nclock latency at $corner, ps"
 clock_table [clock_sinks] $report
