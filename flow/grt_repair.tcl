@@ -30,7 +30,7 @@ if {$corner eq "ff"} {
   repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 } else {
   # The hold buffers and the full route of the fast-corner sessions cost R13
-  # 62 ps of setup at SS (CLK_PB +35.8 to -26.7 ps), so setup is repaired
+  # 60 ps of setup at SS (CLK_PB +35.8 to -23.8 ps), so setup is repaired
   # once more after them.
   repair_timing -setup -repair_tns 100 -max_passes 10
 }
