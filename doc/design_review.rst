@@ -32,7 +32,9 @@ run yet" exists only as a requirement of the specification at this point.
      - Clock tree run R05 (macro pins 20 ps early on average); runs R08
        to R10 and R12 on the routed block (R12: macro pins 14 ps early at
        SS on average, not the planned 40 ps, open; fast-corner hold met
-       with extracted parasitics, 4,744 hold buffers at the 20 ps margin)
+       with extracted parasitics, 4,744 hold buffers at the 20 ps margin;
+       R13 repairs hold on global-route parasitics at 12 ps, 2,211
+       buffers, not yet routed in detail)
    * - 2
      - Columns of one 128x64 over one 32x46 macro (50.4 um) fill 101 of
        102 um of core height. No row crosses the macro band, and only M6

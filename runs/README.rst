@@ -138,3 +138,13 @@ before the clock tree.
      - 0 (router), 0 judged by the deck
      - 8,088 (cells)
      - hold met by a clock gate taken to SLVT, no ECO route; SIGNOFF OPEN, mutants alone open
+   * - `R13 <R13_hold_at_grt.rst>`_
+     - ``b94508b``
+     - global route, from R12's scan stage
+     - +5.7 (CLK_LL, global route)
+     - 0
+     - +12.0 (FF, both modes, global route)
+     - 28
+     - not run
+     - 7,832 (cells)
+     - FF hold repaired on global-route parasitics at 12 ps with fitted layer RC: 2,217 hold buffers against 4,765

@@ -103,8 +103,11 @@ the ECO times the scan ports as sign-off does;
 the macro clock pins arrive
 about 14 ps before the crossing registers on average at SS (R12: mean
 270.3 against 284.3 ps in `check_clocks.ss.rpt`), not the planned 40 ps
-of the design review's first row, and the tree-stage hold repair at FF
-adds 4,744 hold buffers at its 20 ps margin (R12, `6_3_cts_hold.rpt`);
+of the design review's first row; the fast-corner hold repair now runs
+on global-route parasitics at a 12 ps margin and added 2,217 hold buffers
+where R12's tree-stage repair added 4,765 at 20 ps (R13), but that layout
+has not been routed in detail or signed off, and its last incremental
+global route reports 28 overflows;
 the CRC logic is written
 separately in four units; counter 20 can undercount a burst of four or
 more malformed one-word packets inside one CLK_LL cycle; the bench's hub
@@ -131,7 +134,7 @@ checks; a clean checkout of `beeb836` took 1,102 s for `make ci` in
 1,362 s beside the first 23 minutes of run R12).
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees
-and repair, global and detailed route, fill, GDS and parasitics), has
+with setup repair, global route with hold repair, detailed route, fill, GDS and parasitics), has
 sign-off extract the routed layout, runs the scripted ECO on it
 (`make eco`, one corner a session, each reading sign-off's parasitics,
 the constraints and the parasitics again, as sign-off does: leaf clock
