@@ -38,12 +38,10 @@ detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -verbose
 
-# The incremental route of R13's 1,947 functional hold buffers left 346
-# overflows, which a full route with the stage's congestion iterations
-# clears. The full route changes the wires that the repair was timed on
-# (CLK_PB hold fell from +12 to -13.3 ps), so hold is repaired once more.
-# Only the first hold session routes in full, because a later full route
-# would undo the hold of the sessions before it.
+# After R13's 1,947 functional hold buffers the incremental route left 346
+# overflows, so the first hold session routes in full. That moved CLK_PB hold
+# from +12 to -13.3 ps, and hold is repaired once more. A full route in a
+# later session would undo the repairs before it.
 if {[info exists ::env(FULL_ROUTE)] && $::env(FULL_ROUTE)} {
   global_route -congestion_iterations 50 -verbose
   global_route -start_incremental

@@ -10,10 +10,10 @@ R12's own layout, moves the FF hold repair to after global routing with
 layer RC fitted to extraction, and derives a smaller margin from the
 measured correlation.
 
-What was run: timing sessions at FF on R12's databases (``6_2_cts_setup``,
-``6_3_cts_hold``, ``6_cts``, ``7_grt``, and ``9_final`` with sign-off's
-``parasitics/FF.spef``), then ``make grt`` at ``b94508b`` from R12's
-``5_scan`` stage, on three pinned cores. The scan stage was made again
+The run consists of timing sessions at FF on R12's databases
+(``6_2_cts_setup``, ``6_3_cts_hold``, ``6_cts``, ``7_grt``, and
+``9_final`` with sign-off's ``parasitics/FF.spef``) and of ``make grt`` at
+``b94508b`` from R12's ``5_scan`` stage, on three pinned cores. The scan stage was made again
 because ``flow/scan.tcl`` had changed in form since R12, and gave R12's
 chains and report byte for byte. Detailed routing, extraction and
 sign-off were not run.
@@ -118,7 +118,7 @@ domain by the clocks of the path.
      - 21
 
 Chain links take 81% of the buffers. Their paths run from one scan
-register's QN to the next one's ``SI`` with no logic, and most of them
+register's QN to the next one's ``SI``, mostly with no logic between, and most of them
 stood between 0 and 20 ps, so the margin rather than a miss set their
 count.
 
@@ -177,18 +177,18 @@ give a clock part of +1.1 ps on average (standard deviation 3.2 ps) and a
 data part of 0.0 ps (0.7 ps). At the 217 endpoints that read more than
 8 ps better, +12.6 of the +13.3 ps is clock. The register-file clock pins
 arrive 6.0 ps earlier with placement parasitics than extracted, while the
-CLK_PB and CLK_LL registers' clocks arrive 2.8 and 3.8 ps later, so every macro input reads
-about 9 ps too good. With global-route parasitics all clocks arrive 7 to
+clocks of the CLK_PB and CLK_LL registers arrive 2.8 and 3.8 ps later,
+so the macro inputs read about 9 ps too optimistic. With global-route parasitics all clocks arrive 7 to
 10 ps later than extracted and the macro pins 5.4 ps later. What is left
-is again mostly at macro inputs, 76 of the 87 endpoints above 8 ps being
-CLK_PB inputs of the header buffers.
+is again mostly at macro inputs. Of the 87 endpoints that read more than
+8 ps better, 76 are CLK_PB inputs of the header buffers.
 
 .. list-table:: Routed nets of R12 against the estimates
    :header-rows: 1
 
    * - Nets
      - Length (um)
-     - Wire C, placement / global route / extracted (fF)
+     - Wire C, placement / global route (fitted RC) / extracted (fF)
      - Notes
    * - 1,415 clock nets
      - 28,636 estimated, 29,500 routed
@@ -279,18 +279,19 @@ Changes
   The functional session therefore routes the block globally again in
   full (0 overflows), which took CLK_PB hold from +12 to -13.3 ps, and
   repairs hold a second time with an incremental route. The shift session
-  does not route in full, since in a first trial that cost 89 more shift
-  buffers (``4803ce5``, ``41d3301``, ``048d385``).
+  does not route in full, since in the run at ``41d3301`` that cost 89
+  more shift buffers (``4803ce5``, ``41d3301``, ``048d385``).
 * The hold buffers and the full route took SS setup from +2.0 / +35.8 ps
-  to -3.3 / -26.7 ps at CLK_LL / CLK_PB, so a last session repairs setup
+  to -10.4 / -23.8 ps at CLK_LL / CLK_PB, so a last session repairs setup
   at SS on global-route parasitics (``b94508b``).
 
 Result
 ------
 
 ``make grt`` at ``b94508b`` took 21 minutes on three cores, from the
-clock trees to the end of the last repair session. Figures below are from its reports and from separate timing
-sessions on ``7_grt`` with global-route parasitics.
+clock trees to the end of the last repair session. Figures below are
+from its reports and from separate timing sessions on ``7_grt`` with
+global-route parasitics.
 
 .. code-block:: text
 
