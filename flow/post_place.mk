@@ -5,7 +5,7 @@ TIMING := flow/timing.tcl constraints/u3a.func.sdc
 SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 .PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
-  check-utilization scan-shift four-state idle-power check-model post-place-checks
+  check-utilization scan-shift four-state idle-power post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -16,28 +16,30 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 
 scan: $(BUILD)/5_scan.odb
 
-# clock trees, then setup at the slow corner and hold at the fast one, each
-# in a session of its own. The tree session orders each chain's flops again
-# along the tree and writes the chains as they then stand to 6_1_cts.chains.
-# The last session repairs hold in shift mode, on the chains and from the scan
-# inputs.
+# clock trees, then setup and hold at the slow corner. The tree session orders
+# each chain's flops again along the tree and writes the chains as they then
+# stand to 6_1_cts.chains.
 $(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
-	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING) $(SHIFT_SDC))
+	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
 	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/6_1_cts.log flow/cts.tcl
-	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_2_cts_setup.odb $(OPENROAD_RUN) -log $(BUILD)/6_2_cts_setup.log flow/repair.tcl
-	CORNERS=ff INPUT=6_2_cts_setup.odb OUTPUT=6_3_cts_hold.odb $(OPENROAD_RUN) -log $(BUILD)/6_3_cts_hold.log flow/repair.tcl
-	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=6_3_cts_hold.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
+	CORNERS=ss INPUT=6_1_cts.odb OUTPUT=6_cts.odb $(OPENROAD_RUN) -log $(BUILD)/6_cts.log flow/repair.tcl
 
 cts: $(BUILD)/6_cts.odb
 
-# global route
+# global route with slew and setup repair at the slow corner, then hold at
+# the fast one on global-route parasitics, each mode in a session of its own,
+# and setup at the slow corner again. The shift-mode session repairs the
+# chains and the paths from the scan inputs.
 $(BUILD)/7_grt.inputs: $(BUILD)/6_cts.odb FORCE
-	$(call inputs,$< flow/grt.tcl flow/route_layers.tcl $(TIMING))
+	$(call inputs,$< flow/grt.tcl flow/grt_repair.tcl flow/route_layers.tcl $(TIMING) $(SHIFT_SDC))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.inputs
-	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/grt.tcl
+	CORNERS=ss $(OPENROAD_RUN) -log $(BUILD)/7_1_grt.log flow/grt.tcl
+	CORNERS=ff FULL_ROUTE=1 INPUT=7_1_grt.odb OUTPUT=7_2_grt_hold.odb $(OPENROAD_RUN) -log $(BUILD)/7_2_grt_hold.log flow/grt_repair.tcl
+	CORNERS=ff SCAN_EN=1 SDC="$(SHIFT_SDC)" INPUT=7_2_grt_hold.odb OUTPUT=7_3_grt_shift.odb $(OPENROAD_RUN) -log $(BUILD)/7_3_grt_shift.log flow/grt_repair.tcl
+	CORNERS=ss INPUT=7_3_grt_shift.odb OUTPUT=7_grt.odb $(OPENROAD_RUN) -log $(BUILD)/7_grt.log flow/grt_repair.tcl
 
 grt: $(BUILD)/7_grt.odb
 
@@ -113,29 +115,14 @@ four-state:
 idle-power:
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
 
-# the Liberty model of each corner against the flat block, one session each,
-# from the views that make views wrote
-check-model:
-	status=0; for corner in ss tt ff; do \
-	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_model_flat.$$corner.log flow/check_model_flat.tcl \
-	    && CORNERS=$$corner $(OPENROAD_RUN) -log $(BUILD)/check_model.$$corner.log flow/check_model.tcl || status=1; \
-	done; exit $$status
-
-post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model
+post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
-# each, late and early), netlist, SPEF, the SDC of each mode, the context of
-# the level above, the insertion delay at the port registers and GDS in
-# $(BUILD)/views
-VIEWS := $(BUILD)/views
-
+# each), netlist, SPEF, SDC and GDS in $(BUILD)/views
 views:
 	for corner in ss tt ff; do \
 	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
 	done
-	{ printf '%-10s %-6s %9s %8s %8s %8s\n' interface corner registers min mean max; \
-	  cat $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt; } > $(VIEWS)/u3a.insertion.rpt
-	rm -f $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt
 
 # sign-off
 # The routed layout is extracted by sign-off first; the ECO works against

@@ -148,3 +148,13 @@ before the clock tree.
      - not run
      - 7,729.6 (cells)
      - macro pins 34 ps ahead of the common latency; chains ordered along the tree, tree-stage hold buffers at FF 4,744 -> 1,289
+   * - `R14 <R14_hold_at_grt.rst>`_
+     - ``b94508b``
+     - global route, from R12's scan stage
+     - +5.7 (CLK_LL, global route)
+     - 0
+     - +12.0 (FF, both modes, global route)
+     - 28
+     - not run
+     - 7,832 (cells)
+     - FF hold repaired on global-route parasitics at 12 ps with fitted layer RC: 2,217 hold buffers against 4,765
