@@ -78,13 +78,8 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	  $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_setup.log flow/eco.tcl
 	CORNERS=ff INPUT=10_4_eco_setup.odb OUTPUT=10_5_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_5_eco_hold.log flow/eco.tcl
-	pins=; for attempt in 1 2 3; do \
-	  RIP_PINS="$$pins" INPUT=10_5_eco_hold.odb OUTPUT=10_6_eco_route.odb \
-	    $(OPENROAD_RUN) -log $(BUILD)/10_6_eco_route.log flow/eco_route.tcl && break; \
-	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD)/10_6_eco_route.log); \
-	  if [ -z "$$new" ] || [ $$attempt = 3 ]; then exit 1; fi; \
-	  pins="$$pins $$new"; \
-	done
+	INPUT=10_5_eco_hold.odb OUTPUT=10_6_eco_route.odb \
+	  $(OPENROAD_RUN) -log $(BUILD)/10_6_eco_route.log flow/eco_route.tcl
 	INPUT=10_6_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb
