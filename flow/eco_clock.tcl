@@ -17,9 +17,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # target in ps, 3 ps under the limit
-# The detailed route of the ECO's changes also moves neighbouring wires,
-# which changes other clock pins' slew by a few ps, so only pins near the
-# limit are taken.
+# The split leaves are routed after this session and timed with their new
+# wires only by sign-off, so pins just under the limit are taken too.
 set target 57.0
 if {[info exists ::env(CLOCK_SLEW_TARGET)]} {
   set target $::env(CLOCK_SLEW_TARGET)

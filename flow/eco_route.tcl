@@ -1,12 +1,11 @@
 source [file dirname [info script]]/eco_steps.tcl
 
-# Last ECO step: the nets that the edits left without wire are routed, and
-# every other wire stays as it is. A detailed route of the whole block
-# reroutes every net, takes most of an hour a pass and stopped twice on
-# DRT-1231 at untouched scan enable pins (R11). The changed nets are
-# therefore routed in a scratch copy of the layout, where every other net is
-# special and only the cells around the changed nets remain, and their wires
-# are then written into a fresh copy of the edited layout.
+# The nets that the edits left without wire are routed in a scratch copy of
+# the layout, in which every other net is special and only the cells around
+# the changed nets remain, and their wires are then copied into a fresh copy
+# of the edited layout. A detailed route of the routed block reroutes every
+# net, takes most of an hour a pass and stopped twice on DRT-1231 at
+# untouched scan enable pins (R11).
 read_db $::env(BUILD_DIR)/$::env(INPUT)
 set build $::env(BUILD_DIR)
 set block [ord::get_db_block]

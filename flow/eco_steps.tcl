@@ -155,14 +155,14 @@ proc hold_misses {margin} {
 # Hold misses below margin (ps) are first met on the capture side: the cells
 # of the capturing register's own clock branch are taken to their faster
 # threshold twin, one step at a time. A swap keeps its footprint, pins and
-# wires, so the block needs no new route, where a hold buffer costs a
-# detailed route of the block (R11: about an hour, and two stops on
-# DRT-1231). The capture clock then arrives earlier at every register of
-# that branch, which also moves the paths that they launch; a swap stays
-# only if the endpoint gains, no endpoint joins the misses and the worst
-# hold slack does not fall. What is left goes to repair_timing. Returns the
-# number of swaps kept. An undone swap restores the timing, so the miss count
-# and the worst slack are counted again only after a kept one.
+# wires, so nothing is routed again, where a hold buffer needs a route of
+# its nets and is timed with their wires only by sign-off. The capture clock
+# then arrives earlier at every register of that branch, which also moves
+# the paths that they launch; a swap stays only if the endpoint gains, no
+# endpoint joins the misses and the worst hold slack does not fall. What is
+# left goes to repair_timing. Returns the number of swaps kept. An undone
+# swap restores the timing, so the miss count and the worst slack are
+# counted again only after a kept one.
 proc speed_capture_branches {block margin report} {
   set kept 0
   set misses [hold_misses $margin]
