@@ -5,7 +5,7 @@ TIMING := flow/timing.tcl constraints/u3a.func.sdc
 SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 .PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
-  check-utilization scan-shift four-state idle-power post-place-checks
+  check-utilization scan-shift four-state idle-power check-model post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -110,14 +110,29 @@ four-state:
 idle-power:
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
 
-post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power
+# the Liberty model of each corner against the flat block, one session each,
+# from the views that make views wrote
+check-model:
+	status=0; for corner in ss tt ff; do \
+	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_model_flat.$$corner.log flow/check_model_flat.tcl \
+	    && CORNERS=$$corner $(OPENROAD_RUN) -log $(BUILD)/check_model.$$corner.log flow/check_model.tcl || status=1; \
+	done; exit $$status
+
+post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
-# each), netlist, SPEF, SDC and GDS in $(BUILD)/views
+# each, late and early), netlist, SPEF, the SDC of each mode, the context of
+# the level above, the insertion delay at the port registers and GDS in
+# $(BUILD)/views
+VIEWS := $(BUILD)/views
+
 views:
 	for corner in ss tt ff; do \
 	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
 	done
+	{ printf '%-10s %-6s %9s %8s %8s %8s\n' interface corner registers min mean max; \
+	  cat $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt; } > $(VIEWS)/u3a.insertion.rpt
+	rm -f $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt
 
 # sign-off
 # The routed layout is extracted by sign-off first; the ECO works against
