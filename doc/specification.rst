@@ -381,12 +381,23 @@ through the router.
 Floorplan
 ---------
 
-The core is sized from the synthesized area at 54% utilization with an
-aspect of 1.6 to 1. At ``BUFFER_LANES`` = 16, synthesis gives 6,962 um2
-of cells and the 16 macros take 3,064 um2 (eight 128x64 macros of 8.36 by
-33.6 um and eight 32x46 macros of 6.08 by 16.8 um), so the core needs
-18,500 um2: 172.8 by 108.0 um on the row and track grid, in a die of
-177.12 by 112.32 um.
+The core is sized from the synthesized area at 54% utilization, and the
+aspect of 1.6 to 1 applies to the core. At ``BUFFER_LANES`` = 16, the
+synthesis that fixed the outline gave 6,962 um2 of cells, and the 16
+macros take 3,064 um2 (eight 128x64 macros of 8.36 by 33.6 um and eight
+32x46 macros of 6.08 by 16.8 um), so the core needs 18,567 um2. Its height
+is rounded to a 2.16 um grid and its width is 1.6 times the height, which
+gives a core of 172.80 by 108.00 um. The grid is the least common multiple
+of the 0.054 um site, the 0.27 um row and the 0.048 um M4 pitch, so that
+the macros' M4 pins land on tracks. Run R12 synthesized 6,898 um2 of
+cells, which rounds to the same core at 53.4% utilization.
+
+The die adds one grid step, 2.16 um, on every side and is 177.12 by 112.32
+um, an aspect of 1.58 to 1. One step is the smallest margin that keeps the
+core corner, and with it the rows, sites and tracks, on the grid. The
+margin needs to hold nothing else. The power grid has no ring, because its
+M7 straps are the supply pins, and the signal pins lie on the die edge,
+0.084 um deep and at least 2.16 um from a corner.
 
 .. list-table:: Synthesized area by unit
    :header-rows: 1
