@@ -75,8 +75,19 @@ print(" ".join(files))
 }]
 set period [lindex [split $design \n] 0]
 set bench_files [lindex [split $design \n] 1]
-exec verilator --binary --timing --trace -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-  --top-module power_window -Mdir $work/obj -o power_window \
+
+# Synthesis names most cells with a leading underscore, which Verilator leaves
+# out of the dump unless told, and the power tool would then guess the
+# activity at their pins from their inputs. Tracing is kept to the netlist,
+# because the bench traced with its underscore names stops Verilator with an
+# internal error.
+set config [open $work/trace.vlt w]
+puts $config "`verilator_config"
+puts $config {tracing_off -scope "power_window*"}
+puts $config {tracing_on -scope "power_window.bench.dut*"}
+close $config
+exec verilator --binary --timing --trace --trace-underscore -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+  --top-module power_window -Mdir $work/obj -o power_window $work/trace.vlt \
   $work/power_window.sv $build/$database.v $work/cells.v $work/gates.v {*}$bench_files >& $work/build.log
 foreach run {workload idle} {
   exec $work/obj/power_window +test=$run +period_ns=$period +activity=$work/$run.vcd >& $work/$run.log
@@ -87,14 +98,90 @@ set ::clock_tree_built 1
 load_design $build/$database.odb
 read_spef $build/$database.tt.spef
 
-proc total_power {activity} {
-  read_vcd -scope power_window/bench/dut $activity
-  return [lindex [sta::design_power [sta::cmd_scene]] 3]
+# power groups
+# A cell that drives a clock net belongs to that clock's network. Any other
+# cell goes with the clock that launches the paths at its outputs, to the
+# crossing logic when more than one clock does, or to the unclocked cells
+# (ties, scan enables, reset wires) when none does. Fillers and taps have no
+# power model.
+set groups [dict create]
+set modelled 0
+foreach inst [get_cells *] {
+  set cell [get_property $inst ref_name]
+  if {[string match FILLER* $cell] || [string match TAPCELL* $cell]} continue
+  incr modelled
+  set clocks {}
+  set launches {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    lappend clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+    lappend launches {*}[lmap clock [get_property $pin clock_domains] {get_name $clock}]
+  }
+  set clocks [lsort -unique $clocks]
+  set launches [lsort -unique $launches]
+  if {[string match fakeregfile_* $cell]} {
+    set group macros
+  } elseif {[llength $clocks]} {
+    set group "[join $clocks /] clock network"
+  } elseif {[llength $launches] == 1} {
+    set group "$launches logic"
+  } elseif {[llength $launches]} {
+    set group "crossing logic"
+  } else {
+    set group unclocked
+  }
+  dict lappend groups $group $inst
 }
-set workload [total_power $work/workload.vcd]
-set idle [total_power $work/idle.vcd]
+if {![dict exists $groups macros]} {
+  error "idle_power: no register file found in $database"
+}
+
+# Leakage is kept apart from the groups, so that the rows show what idle
+# gating can save.
+proc window_power {activity} {
+  global groups
+  read_vcd -scope power_window/bench/dut $activity
+  set scene [sta::cmd_scene]
+  set power [dict create "cell leakage" 0.0 "macro leakage" 0.0]
+  dict for {group insts} $groups {
+    set dynamic 0.0
+    set leakage 0.0
+    foreach inst $insts {
+      lassign [sta::instance_power $inst $scene] internal switching leak
+      set dynamic [expr {$dynamic + $internal + $switching}]
+      set leakage [expr {$leakage + $leak}]
+    }
+    dict set power $group $dynamic
+    set kind [expr {$group eq "macros" ? "macro leakage" : "cell leakage"}]
+    dict set power $kind [expr {[dict get $power $kind] + $leakage}]
+  }
+  set total [lindex [sta::design_power $scene] 3]
+  set sum [tcl::mathop::+ {*}[dict values $power]]
+  if {abs($sum - $total) > 0.001 * $total} {
+    error [format "idle_power: the groups of %s add up to %.3f mW, not the design's %.3f mW" \
+      [file tail $activity] [expr {$sum * 1e3}] [expr {$total * 1e3}]]
+  }
+  dict set power total $total
+  return $power
+}
+set workload_groups [window_power $work/workload.vcd]
+set idle_groups [window_power $work/idle.vcd]
+set workload [dict get $workload_groups total]
+set idle [dict get $idle_groups total]
 if {$workload <= 0} {
   error "idle_power: the workload window shows no power"
+}
+
+# breakdown
+set rows [list [format "%-24s %7s %12s %12s" group cells "workload mW" "idle mW"]]
+foreach group [concat [lsort [dict keys $groups]] {"cell leakage" "macro leakage" total}] {
+  switch -- $group {
+    "cell leakage" {set cells [expr {$modelled - [llength [dict get $groups macros]]}]}
+    "macro leakage" {set cells [llength [dict get $groups macros]]}
+    total {set cells $modelled}
+    default {set cells [llength [dict get $groups $group]]}
+  }
+  lappend rows [format "%-24s %7d %12.3f %12.3f" $group $cells \
+    [expr {[dict get $workload_groups $group] * 1e3}] [expr {[dict get $idle_groups $group] * 1e3}]]
 }
 
 # the specification's limit
@@ -103,10 +190,11 @@ set share [expr {100.0 * $idle / $workload}]
 set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
 set line [format "IDLE POWER %s: %.3f mW in emulated U2 against %.3f mW in the workload, %.1f%% of %.0f%%" \
   $verdict [expr {$idle * 1e3}] [expr {$workload * 1e3}] $share $limit]
+lappend rows $line
 set report [open $build/idle_power.rpt w]
-puts $report $line
+puts $report [join $rows \n]
 close $report
-puts $line
+puts [join $rows \n]
 if {$verdict eq "FAIL"} {
   exit 1
 }
