@@ -1,0 +1,563 @@
+Chip integration
+================
+
+Bantayan-U3A (``u3a``) is delivered as a hard block of 177.12 by 112.32 um
+in ASAP7. It is one flat level of standard cells with 16 register-file
+macros, routed on M1 to M7, and it takes one functional clock (``clk_tp``),
+three asynchronous resets, a divider sync input and a scan port. The level
+above places the block, feeds VDD and VSS to its M7 straps, routes to the
+pins on three edges and times the ports against the block's models and
+constraints.
+
+Figures come from run R12 (a clean checkout of commit ``4bd4a81``, one
+``make signoff``) on its layout after the ECO, ``10_eco``, unless a section
+names another source. Positions are in um from the lower left corner of
+the die.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rectangle
+     - Lower left
+     - Upper right
+     - Size (um)
+   * - Die
+     - (0, 0)
+     - (177.12, 112.32)
+     - 177.12 x 112.32
+   * - Core
+     - (2.16, 2.16)
+     - (174.96, 110.16)
+     - 172.80 x 108.00
+
+The core carries the 1.6 to 1 aspect, and the die adds a margin of 2.16 um
+on every side. The reasons for both are given in the specification,
+section Floorplan. The block has no pins on the north edge.
+
+Pins
+----
+
+Every signal pin is a 0.024 by 0.084 um shape on the die edge, on M4 on
+the west and east edges and on M5 on the south edge. The flow places pins
+at least 0.096 um apart and at least 2.16 um from a corner, inside the
+regions below, so the order within a region can change from run to run.
+The abstract LEF of a run gives the exact positions.
+
+.. list-table:: Pin regions and R12 positions
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge, layer
+     - Region (um)
+     - R12 span (um)
+   * - ``tp_rx_*``
+     - 71
+     - west, M4
+     - y 56.16 to 110.16
+     - y 56.21 to 62.93
+   * - ``tp_tx_*``
+     - 72
+     - west, M4
+     - y 2.16 to 56.16
+     - y 25.49 to 56.11
+   * - ``hub_dn_*``
+     - 145
+     - east, M4
+     - y 61.56 to 110.16
+     - y 61.58 to 100.18
+   * - ``sb_*``
+     - 15
+     - east, M4
+     - y 50.76 to 61.56
+     - y 50.83 to 61.49
+   * - ``hub_up_*``
+     - 145
+     - east, M4
+     - y 2.16 to 50.76
+     - y 5.62 to 50.74
+   * - ``clk_tp``, ``scan_clk``, ``div_sync``, ``rst_*_n``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 40
+     - south, M5
+     - x 80.72 to 100.01
+     - x 80.78 to 99.91
+
+The south region is the gap in the south macro row, between the two
+macros of the second upstream data pair, so the clock and reset pins sit
+next to the clock unit at the root of the trees.
+
+Routing and keep-outs
+---------------------
+
+Inside the block, signals use M2 to M7 and clocks M4 to M7. The abstract
+LEF obstructs M1 to M7 across the block, so the level above can cross
+the block only on M8 and M9 and reaches the pins from outside the die
+edge. The margin between die and core holds no cells.
+
+Inside the core, each macro keeps a halo of 1.08 um free of cells, and
+each macro column keeps a channel of rows 10.8 um wide on its west side for
+its pins. These keep-outs are the block's own and need nothing from the
+level above.
+
+Power grid
+----------
+
+The grid is made by ``flow/pdn.tcl`` and has no ring. The M7 straps are
+the supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Rails under the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, and 2.7 over the 32x46 macros
+     - Mesh, and the joint to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - Mesh, 20 straps of each net
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - Supply pins, 16 straps of each net
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Strap x (um)
+     - Strap y (um)
+   * - VDD
+     - M7
+     - 5.676 + 10.8 k, k = 0 to 15
+     - 2.151 to 110.169
+   * - VSS
+     - M7
+     - 4.588 + 10.8 k, k = 0 to 15
+     - 2.151 to 110.169
+
+Each strap is 0.544 um wide, and a VSS strap lies 0.544 um west of each
+VDD strap. Strap counts and positions were read from R12's ``10_eco``
+database. The level above connects every strap from M8, because the IR-
+drop figure below assumes an ideal supply at all 16 straps of each net.
+
+Views
+-----
+
+``make views FINAL=10_eco`` writes the hand-off views of a routed layout
+into ``build/u3a/views``, and ``make signoff`` makes them for ``10_eco``
+beside the sign-off run. ``flow/views.tcl`` runs once for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``u3a.gds``
+     - A copy of the layout's GDS, streamed by KLayout from the DEF
+   * - Abstract
+     - ``u3a.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session
+   * - Timing model
+     - ``u3a.ss.lib``, ``u3a.tt.lib``, ``u3a.ff.lib`` (late) and
+       ``u3a.ss.min.lib``, ``u3a.tt.min.lib``, ``u3a.ff.min.lib`` (early)
+     - ``write_timing_model``, one corner a session, with the corner's
+       parasitics, then corrected as described below
+   * - Clock insertion
+     - ``u3a.insertion.rpt``
+     - The latency of ``clk_tp`` at the port registers of each interface
+   * - Netlist
+     - ``u3a.v``
+     - ``write_verilog``, without fillers and taps
+   * - Parasitics
+     - ``u3a.ss.spef``, ``u3a.tt.spef``, ``u3a.ff.spef``
+     - Copies of the flow's extraction of the layout
+   * - Constraints
+     - ``u3a.func.sdc``, ``u3a.shift.sdc``, ``u3a.scan.sdc``,
+       ``u3a.context.sdc``
+     - Copies of the mode files and of the context for the level above
+
+Note that the register files have no layout in the kit. The GDS holds them
+as empty cells of their own names (``fakeregfile_128x64`` and
+``fakeregfile_32x46``), and the level above must merge their layout. The
+kit has one set of extraction rules, so the three SPEF files carry the
+same parasitics under different corner names.
+
+Timing model and context constraints
+------------------------------------
+
+The models are written from ``constraints/u3a.model.sdc``, not from the
+functional constraints. It defines CLK_TP on ``clk_tp`` as the only clock
+and leaves CLK_PB and CLK_LL out, so every register is clocked from
+``clk_tp`` through its root gate and every hub and sideband port gets its
+arcs on ``clk_tp``. A clock generated on a gate output has no port to
+carry arcs. The file keeps the block's derates and the 5 fF load, has no
+driving cell and no uncertainty, and cuts the paths from the reset pins,
+so the resets have no arc.
+
+``write_timing_model`` leaves the derates out of its arcs, so the
+session corrects the arcs before it writes the models:
+
+* Setup and hold values are replaced by the derated margins, read as the
+  slacks of an ideal launch at each input port.
+* Each clock-to-output table is shifted so that at the model's load it
+  gives the nominal arrival of the session, late in ``u3a.CORNER.lib`` and
+  early in ``u3a.CORNER.min.lib``. The level above derates both like any
+  cell.
+
+The level above reads ``u3a.context.sdc`` after its own constraints, with
+the Tcl variables ``u3a`` (the instance), ``transport_clock`` (its clock
+on ``clk_tp``, CLK_TP by default) and ``hub_clock`` (its own
+divide-by-4, HUB_LL by default) set first. The context holds ``scan_mode``
+and ``scan_en`` at 0 and gives every hub and sideband pin four
+``clk_tp`` periods for setup and three back for hold against the hub
+clock, because the registers behind them are on CLK_LL, which ``div_sync``
+aligns with the hub's divide-by-4. Paths from the hub clock into the block
+take CLK_LL's 107 ps setup uncertainty. The reset pins take no
+constraint, because the block bounds its own wires to the synchronizers.
+
+``make check-model`` times each corner's model as a black box inside a
+top that joins every port straight through, with the context and the
+block's port budgets, and compares every port's setup and hold slack with
+the flat block's at the same corner. A model slack must lie within 5 ps
+above the flat slack, and no more than 5 ps below the flat slack without
+pessimism removal, which the model cannot carry.
+
+.. list-table:: Model slack less flat slack on R12's 10_eco (ps)
+   :header-rows: 1
+
+   * - Interface
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - Transport (143 ports)
+     - +2.5 to +4.0 / -3.0 to -1.1
+     - +1.2 to +3.0 / -2.2 to -0.3
+     - +0.5 to +2.2 / -1.6 to +0.1
+   * - Hub (290 ports)
+     - -21.4 to -19.6 / -27.3 to -25.0
+     - -15.0 to -13.0 / -18.5 to -16.5
+     - -11.9 to -10.1 / -13.8 to -12.3
+   * - Sideband (14 ports)
+     - -21.4 to -20.8 / -25.5 to -25.0
+     - -15.0 to -13.8 / -17.6 to -16.5
+     - -11.9 to -10.5 / -13.5 to -12.3
+   * - ``div_sync``
+     - +3.0 / -1.4
+     - +2.3 / -1.3
+     - +1.8 / -0.8
+
+All three corners pass. The hub and sideband models read 10 to 27 ps
+below the flat block, within the allowance for the flat analysis's
+pessimism removal.
+
+.. list-table:: Latency of ``clk_tp`` at the port registers, R12 (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Registers
+     - SS min / mean / max
+     - TT mean
+     - FF mean
+   * - Transport
+     - 143
+     - 278.0 / 283.8 / 290.9
+     - 219.1
+     - 186.0
+   * - Hub
+     - 440
+     - 259.0 / 266.6 / 282.8
+     - 205.5
+     - 174.2
+   * - Sideband
+     - 14
+     - 270.8 / 274.7 / 276.0
+     - 214.6
+     - 184.3
+   * - ``div_sync``
+     - 1
+     - 285.8
+     - 222.1
+     - 189.7
+
+The models describe the functional mode alone. The scan ports have no
+arc, and shift mode is timed only in the flat block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Relation
+     - Uncertainty, setup / hold (ps)
+   * - CLK_TP
+     - port ``clk_tp``
+     - 888.889
+     - Master
+     - 27 / 8
+   * - CLK_PB
+     - root gate in the block
+     - 1,777.778
+     - Divide-by-2 of CLK_TP, edges 1, 2 and 5
+     - 53 / 8
+   * - CLK_LL
+     - root gate in the block
+     - 3,555.556
+     - Divide-by-4 of CLK_TP, edges 1, 2 and 9
+     - 107 / 8
+   * - SCAN_CLK
+     - port ``scan_clk``
+     - 10,000
+     - Shift mode only
+     - 300 / 8
+
+CLK_TP, CLK_PB and CLK_LL rise together at every CLK_LL edge. The hub
+side of the level above runs its own divide-by-4 of the same CLK_TP, and
+``div_sync`` tells the block where its edges are. The pin is high for one
+CLK_TP cycle in the cycle before a hub CLK_LL rising edge. The hub ports
+are then timed as CLK_LL paths on both sides.
+
+The trees of all three clocks are built to one latency. In R12 the mean
+arrival at the registers is 291.9, 281.6 and 285.8 ps (CLK_TP, CLK_PB,
+CLK_LL) at SS, 220.3, 216.5 and 218.3 ps at TT, and 183.3, 183.5 and
+184.0 ps at FF. The port budgets count from this mean arrival, so the
+clock tree of the level above treats ``clk_tp`` as a sink with this
+latency, which the models give as the clock tree path of ``clk_tp`` and
+the insertion report gives for each interface.
+
+Port budgets
+------------
+
+Each budget is the part of the capture period that the level above may
+use outside the block, set as the maximum input or output delay from the
+mean clock arrival at the block's registers. The minimum delay is 0 on
+every port, so inputs may change at the clock edge and outputs need no
+hold time outside the block.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Transport
+     - ``tp_rx_*``, ``tp_tx_*``
+     - CLK_TP
+     - 360
+     - 360
+   * - Divider sync
+     - ``div_sync``
+     - CLK_TP
+     - 400
+     -
+   * - Hub
+     - ``hub_dn_*``, ``hub_up_*``
+     - CLK_LL
+     - 1,600
+     - 1,600
+   * - Sideband
+     - ``sb_*``
+     - CLK_LL
+     - 1,950
+     - 1,950
+
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in
+the block's timing. Every output is driven from a register, and every
+input of a clocked interface is captured in a port register before any
+logic, except ``hub_dn_ready``, which the block answers in the cycle it
+sees it. The resets ``rst_tp_n``, ``rst_pb_n`` and ``rst_ll_n`` are
+asynchronous and have a maximum delay of 888.889 ps from the pin to their
+synchronizers, with no hold check.
+
+In shift mode the functional ports keep these budgets, counted from
+SCAN_CLK, because the tester holds them while the chains shift.
+``scan_in`` and ``scan_out`` get 3,333 ps each, a third of the SCAN_CLK
+period.
+
+Reset
+-----
+
+Each domain has its own active-low reset pin, synchronized on the
+free-running CLK_TP branch, so ``clk_tp`` must run while a reset is
+asserted or released. A pulse on a pin must last at least two CLK_TP
+cycles. At power-up the level above does the following:
+
+1. With ``clk_tp`` running, hold ``rst_tp_n``, ``rst_pb_n`` and
+   ``rst_ll_n`` low together.
+2. Release the three pins.
+3. Send one ``div_sync`` pulse. CLK_PB and CLK_LL stay in reset after
+   their pins rise until the divider has taken a pulse, because the phase
+   counter is not yet aligned with the hub.
+4. Wait for ``tp_rx_credit_reset`` and ``tp_tx_credit_reset`` to fall.
+   They fall one CLK_TP cycle after the last domain reset.
+
+The flag that the divider has taken ``div_sync`` is cleared only while all
+three reset synchronizers assert, so a reset of one domain alone needs no
+new pulse. A single-domain reset is applied by pulsing its own pin with
+the others high. Its effect on the buffers, queues, credits and the hub
+link is given in the specification, section Resets. While any domain is
+in reset, both credit reset outputs are high and every port into the
+domain holds its transfer qualifiers inactive (``hub_up_ready`` is 0
+while CLK_PB or CLK_LL is in reset).
+
+First access after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset ends, the hub ports and the sideband serve a transfer in the
+first CLK_LL cycle. The transport ports serve one once credits are
+exchanged:
+
+* Downstream, the block returns its first credit in the third CLK_TP cycle
+  in which ``tp_rx_credit_reset`` is low, and then one credit a cycle,
+  header credits before data credits before control credits. The router
+  sends nothing while ``tp_rx_credit_reset`` is high.
+* Upstream, the router grants its initial credits again once
+  ``tp_tx_credit_reset`` falls. The credit check and the send grant of an
+  upstream packet take one CLK_TP cycle.
+
+A configuration request from the router needs a control credit, so the
+first one can be sent after the 32 header and four data credits have been
+returned. The link-state engine starts in Rx.Detect after a CLK_LL reset,
+so headers flow to the hub once the link has reached U0. The bench runs
+each reset alone in mid-traffic (``reset_tp``, ``reset_pb`` and
+``reset_ll``) and the divider sync cases (``div_sync``), and all four pass
+on the RTL and on both netlists of R12.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Function
+   * - ``scan_mode``
+     - 1
+     - Selects ``scan_clk`` at the root, opens every root and macro clock
+       gate and bypasses the reset synchronizers. 0 in functional mode.
+   * - ``scan_en``
+     - 1
+     - Puts every scan flop on its scan input
+   * - ``scan_clk``
+     - 100 MHz
+     - Shift clock (SCAN_CLK)
+   * - ``scan_in[15:0]``
+     - data
+     - Chain inputs
+   * - ``scan_out[15:0]``
+     - data
+     - Chain outputs, 0 while ``scan_en`` is 0
+
+With ``scan_mode`` at 1 the dividers are bypassed, so every flop shifts on
+SCAN_CLK. The reset pins then act on the domain registers directly and are
+held steady while the chains shift. Each chain starts with an AND of its
+``scan_in`` and ``scan_en`` and ends with an AND of its last flop and
+``scan_en``. Only shift is a timed mode, so capture is not checked.
+
+The chains hold 9,196 flops. The twelve flops of the three reset
+synchronizers are left out. Each flop drives the next from QN, so a chain
+with an odd number of flops delivers the complement of what was shifted
+in. Chains are stitched after placement, so their lengths can change from
+run to run (``build/u3a/5_scan.chains`` lists them).
+
+.. list-table:: R12 chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock branch
+     - Flops each
+     - Inverted chains
+   * - 0, 1
+     - CLK_TP, free-running
+     - 400, 399
+     - 1
+   * - 2
+     - CLK_TP, gated
+     - 204
+     - none
+   * - 3 to 9
+     - CLK_PB
+     - 606 or 607
+     - 3, 5, 6, 7, 8
+   * - 10 to 15
+     - CLK_LL
+     - 657 or 658
+     - 14, 15
+
+A full load of the longest chain takes 658 SCAN_CLK cycles. ``make
+scan-shift`` shifts 64 bits through every chain of the final netlist and
+compares them (R12: 16 chains, 722 cycles, pass).
+
+Power and IR drop
+-----------------
+
+The specification limits the static IR drop to 2% on each rail and
+assumes 1.5 mW for each 128x64 register file and 0.5 mW for each 32x46
+register file, 16 mW for the 16 macros.
+
+Sign-off measures the drop with ideal supplies at the 16 M7 straps of each
+net, at 0.7 V, with the power of every instance over its own run of the
+sustained workload at TT (66.1 mW in R12). That power gives the register files what their
+typical Liberty states, 3.90 mW for each 128x64 and 2.90 mW for each
+32x46 macro, 54.4 mW together, which is more than the specification
+assumes.
+
+.. list-table:: Static IR drop, R12
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+   * - VDD
+     - 1.24% (8.66 mV)
+     - ``dn_header_buffer.column[1]``, (120.98, 101.90)
+   * - VSS
+     - 0.99% (6.92 mV)
+     - ``dn_header_buffer.column[3]``, (139.98, 101.14)
+
+The drop of the level above up to the M7 straps adds to these figures, so
+the chip's budget must leave the block its share.
+
+Estimates from the register-file model
+--------------------------------------
+
+The register files have one typical Liberty view, which serves every
+corner with a derate of 10% on its delays and checks (55 ps of hold at
+the macro inputs). These figures rest on it and are estimates:
+
+* Setup and hold on every path into or out of a register file, at SS and
+  FF.
+* The power of the workload and of idle, the idle share and the static
+  IR drop, of which the macros make up most.
+* The macro clock pins' load in the clock trees, and so the macro clock
+  arrival in the skew figures.
+
+The transport arcs of the block's timing model do not depend on it,
+because every transport port path starts or ends at a port register.
