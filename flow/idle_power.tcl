@@ -136,10 +136,23 @@ if {![dict exists $groups macros]} {
 }
 
 # Leakage is kept apart from the groups, so that the rows show what idle
-# gating can save.
+# gating can save. A pin that the dump misses would get an activity guessed
+# from its cell's inputs, so nearly every pin must be in it.
 proc window_power {activity} {
   global groups
   read_vcd -scope power_window/bench/dut $activity
+  tee -quiet -variable annotation {report_activity_annotation}
+  set annotated 0
+  set pins 0
+  foreach {line source count} [regexp -all -inline -line {^(\w+)\s+(\d+)\s*$} $annotation] {
+    incr pins $count
+    if {$source eq "vcd"} {
+      incr annotated $count
+    }
+  }
+  if {$annotated < 0.99 * $pins || $pins == 0} {
+    error "idle_power: [file tail $activity] gives the activity of $annotated of $pins pins"
+  }
   set scene [sta::cmd_scene]
   set power [dict create "cell leakage" 0.0 "macro leakage" 0.0]
   dict for {group insts} $groups {
