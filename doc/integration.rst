@@ -227,14 +227,15 @@ session corrects the arcs before it writes the models:
 
 The level above reads ``u3a.context.sdc`` after its own constraints, with
 the Tcl variables ``u3a`` (the instance), ``transport_clock`` (its clock
-on ``clk_tp``, CLK_TP by default) and ``hub_clock`` (its own
-divide-by-4, HUB_LL by default) set first. The context holds ``scan_mode``
-and ``scan_en`` at 0 and gives every hub and sideband pin four
-``clk_tp`` periods for setup and three back for hold against the hub
-clock, because the registers behind them are on CLK_LL, which ``div_sync``
-aligns with the hub's divide-by-4. Paths from the hub clock into the block
-take CLK_LL's 107 ps setup uncertainty. The reset pins take no
-constraint, because the block bounds its own wires to the synchronizers.
+on ``clk_tp``, CLK_TP by default) and ``hub_clock`` (its own divide-by-4,
+HUB_LL by default) set first. The context holds ``scan_mode`` and
+``scan_en`` at 0 and gives every hub and sideband pin four ``clk_tp``
+periods for setup against the hub clock, with the hold check at the edge
+that both clocks share, because the registers behind these pins are on
+CLK_LL, which ``div_sync`` aligns with the hub's divide-by-4. Paths from
+the hub clock into the block take CLK_LL's 107 ps setup uncertainty. The
+reset pins take no constraint, because the block bounds its own wires to
+the synchronizers.
 
 ``make check-model`` times each corner's model as a black box inside a
 top that joins every port straight through, with the context and the
@@ -300,8 +301,8 @@ pessimism removal.
      - 222.1
      - 189.7
 
-The models describe the functional mode alone. The scan ports have no
-arc, and shift mode is timed only in the flat block.
+The models describe the functional mode alone. The scan chain ports have
+no arc, and shift mode is timed only in the flat block.
 
 Clocks
 ------
@@ -524,10 +525,10 @@ register file, 16 mW for the 16 macros.
 
 Sign-off measures the drop with ideal supplies at the 16 M7 straps of each
 net, at 0.7 V, with the power of every instance over its own run of the
-sustained workload at TT (66.1 mW in R12). That power gives the register files what their
-typical Liberty states, 3.90 mW for each 128x64 and 2.90 mW for each
-32x46 macro, 54.4 mW together, which is more than the specification
-assumes.
+sustained workload at TT (66.1 mW in R12). That power gives the register
+files what their typical Liberty states, 3.90 mW for each 128x64 and 2.90
+mW for each 32x46 macro, 54.4 mW together, which is more than the
+specification assumes.
 
 .. list-table:: Static IR drop, R12
    :header-rows: 1
@@ -544,6 +545,121 @@ assumes.
 
 The drop of the level above up to the M7 straps adds to these figures, so
 the chip's budget must leave the block its share.
+
+Idle power
+----------
+
+The specification bounds the cell power in emulated U2 with no traffic at
+15% of the power of the sustained workload. ``make idle-power`` measures
+both on the final netlist with its parasitics at the typical corner and
+prints the share with a breakdown.
+
+Both windows come from the self-checking bench, run on the routed netlist:
+
+* Workload (``+test=workload``). After bring-up, the router model sends
+  1,024-byte DPPs back to back with every eighth packet a header alone,
+  and the hub model does the same upstream. The window opens at a CLK_LL
+  edge 400 CLK_LL cycles after the traffic starts and lasts 2,400 CLK_LL
+  cycles (8,534 ns). Both directions carry 36.00 Gbps in it.
+* Idle (``+test=idle``). After bring-up and six packets in each direction,
+  the hub model sends LGO_U1. The block accepts it (CONTROL bits 1 and 2
+  are set at reset), enters U1 after LPMA and moves to U2 after
+  U2_TIMEOUT (256 CLK_LL cycles). With CONTROL bit 4 set at reset, the
+  link-state engine then requests idle, and the clock unit turns off the
+  gated CLK_TP branch, the CLK_PB gate and the four CLK_LL macro gates.
+  The window opens 8 CLK_LL cycles after the entry into U2 and lasts
+  1,500 CLK_LL cycles (5,334 ns), with no traffic on either side.
+
+The netlist (``10_eco.v``) is simulated by Verilator at zero delay, with
+the kit cells' functions taken from their Liberty and the register files
+from the bench's models. A wrapper dumps every net and cell pin of the
+netlist over the window alone. OpenSTA then reads the routed database, the
+functional constraints with propagated clocks, the flow's TT parasitics
+(``10_eco.tt.spef``) and the TT Liberty (0.70 V, 25 C), with the register
+files' typical view, and annotates each window's activity.
+
+The breakdown assigns every cell to one group. A cell that drives a clock
+net belongs to that clock's network (tree buffers, root and macro gates,
+and the gates that synthesis inserted). Any other cell goes with the
+clock that launches the paths at its outputs, or to the crossing logic
+when more than one clock does. Leakage is kept apart in its own rows.
+
+.. list-table:: Idle power, R12's ``10_eco`` at TT
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Workload (mW)
+     - Idle (mW)
+   * - CLK_TP clock network
+     - 248
+     - 1.244
+     - 0.691
+   * - CLK_PB clock network
+     - 871
+     - 2.927
+     - 0.001
+   * - CLK_LL clock network
+     - 1,003
+     - 1.151
+     - 0.479
+   * - CLK_TP logic
+     - 3,501
+     - 1.205
+     - 0.401
+   * - CLK_PB logic
+     - 25,502
+     - 4.403
+     - 0.000
+   * - CLK_LL logic
+     - 17,082
+     - 1.204
+     - 0.193
+   * - Crossing logic
+     - 1,917
+     - 0.114
+     - 0.000
+   * - Unclocked cells
+     - 1,503
+     - 0.000
+     - 0.000
+   * - Register files, dynamic
+     - 16
+     - 36.317
+     - 0.000
+   * - Leakage of the cells
+     - 51,627
+     - 0.132
+     - 0.151
+   * - Leakage of the register files
+     - 16
+     - 2.062
+     - 2.062
+   * - Total
+     - 51,643
+     - 50.758
+     - 3.978
+
+Idle takes 7.8% of the workload's power, against the limit of 15%. These
+figures were measured by ``make idle-power`` on R12's ``10_eco`` with the
+script of commit ``bdf30b3``, and the check on the dump added in commit
+``65e16b0`` passes on the same dumps with the same figures. In idle, the
+leakage of the register files is about half of what is left, and the free-
+running CLK_TP branch with its registers and the CLK_LL tree make up most
+of the rest. In the workload the register files take 72% of the power.
+
+The R12 run itself, with the script of commit ``4bd4a81``, reported 3.981
+mW against 79.749 mW (5.0%). Its dump left out every net and cell whose
+name begins with an underscore, most of the synthesized logic, so only
+69,124 of 181,330 pins had their activity from the simulation, and the
+power tool estimated the rest from the cells' inputs. That estimate put
+35.9 mW into the workload's logic, where the full dump gives 6.9 mW. The
+script now fails when fewer than 99% of the pins take their activity from
+the dump.
+
+Power at the typical corner from the zero-delay activity leaves out
+glitches, and the register files' part rests on their typical-only
+model, so both totals are estimates.
 
 Estimates from the register-file model
 --------------------------------------
