@@ -233,7 +233,8 @@ HUB_LL by default) set first. The context holds ``scan_mode`` and
 periods for setup against the hub clock, with the hold check at the edge
 that both clocks share, because the registers behind these pins are on
 CLK_LL, which ``div_sync`` aligns with the hub's divide-by-4. Paths from
-the hub clock into the block take CLK_LL's 107 ps setup uncertainty. The
+the hub clock into the block take CLK_LL's 107 ps setup uncertainty.
+``div_sync`` is a single-cycle ``clk_tp`` path and takes no exception. The
 reset pins take no constraint, because the block bounds its own wires to
 the synchronizers.
 
