@@ -138,3 +138,13 @@ before the clock tree.
      - 0 (router), 0 judged by the deck
      - 8,088 (cells)
      - hold met by a clock gate taken to SLVT, no ECO route; SIGNOFF OPEN, mutants alone open
+   * - `R13 <R13_eco_route.rst>`_
+     - ``59247ad``, on R12's layout
+     - ECO route of one hold buffer; sign-off's drc, routing and lvs
+     - +15.8 (SS, flow's extraction)
+     - 0
+     - +5.1 (FF, functional, flow's extraction); buffered endpoint from +4.2 to +48.9
+     - not recorded
+     - 0 (router), 0 judged by the deck
+     - as R12 and one ``HB4xp67``
+     - DRT-1231 came from rerouting the whole block; the ECO now routes its changed nets alone, 2 nets in 1 min 44 s

@@ -24,7 +24,8 @@ recorded in `runs/signoff.csv`), on the RTL of `6f0d4cc`. Later commits
 change this README, `runs/`, the design review table, the text of a
 pending row and, in `28ba322`, two ECO helpers; the ECO of `28ba322`, run
 again on R12's `9_final`, wrote the same reports, netlist and DEF byte
-for byte, and the own checks passed on it again.
+for byte, and the own checks passed on it again. `59247ad` changes only
+the ECO's routing of nets without wire, which R12's ECO did not need.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -86,15 +87,12 @@ Open, each with its figure and cause in `signoff/pending` and run R12:
 - The locked limits state 100,000 cells, the ceiling, where the
   specification plans about 50,000 (`cells_limit`).
 
-Weaknesses known and not mended: any cell that the ECO adds or moves
-still costs a detailed router pass over the whole block, about 27 minutes a
-pass at 12 threads (R11: 712 and 692 violations after the first two
-passes, then a stop on DRT-1231 at the third, twice; routing only the
-changed nets globally did not shorten it and was taken out again); R12
-needed no route, but a later ECO that adds a cell would meet this again;
-the make-level DRT-1231 retry worked in
-R11 (the second attempt passed the first stop's pin) but met a new pin
-each time; the ECO's capture-branch swap judges hold only, and in the
+Weaknesses known and not mended: the ECO's route of its changed nets
+(R13) works in one window around all of them, so edits spread over the
+block keep most cells in its scratch copy and cost up to about 20 minutes
+of pin access at 2 threads, and a net that needs more than the window's
+10 um margin fails to route; no `make signoff` has yet run with that
+route; the ECO's capture-branch swap judges hold only, and in the
 functional FF session it comes after the SS setup session, so a setup
 loss that it caused would be seen only by sign-off (in R12 that session
 swapped nothing); the repair sessions after the tree pick the port
@@ -142,8 +140,9 @@ nets split where a clock pin reads over 57 ps at TT; port buffers, slew
 enough) and shift-mode hold at SS, then at FF; setup at SS and hold at
 FF; each hold step first takes the capturing register's clock gate and
 branch buffers to their faster threshold twins, which needs no route,
-and adds hold buffers only for what is left; then routing of what changed, if any net has no wire, run again by make with the named
-net's wires taken out if the router stops on DRT-1231), and
+and adds hold buffers only for what is left; then routing of the nets
+that the edits left without wire, if any, in a scratch copy of the layout
+that holds every other net's wires, so that those stay as they were), and
 then runs the whole `signoff run signoff/u3a.toml` on
 the ECO's layout while the hand-off views (`make views`: abstract LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in
@@ -156,8 +155,8 @@ fail. In R12 one call from an empty build folder took 3 h 02 min:
 synthesis to global route 27 minutes, detailed routing 1 h 23 min at 12
 threads, fill, GDS and extraction 7 minutes, the ECO 12 minutes with no
 route, and the whole sign-off run with the views and own checks 52
-minutes at 8 cores. An ECO that adds a cell costs a detailed route of
-the whole block on top (R11: about an hour a try).
+minutes at 8 cores. An ECO that adds a cell adds a route of its changed
+nets alone (R13: one hold buffer, 2 nets, 1 min 44 s at 2 threads).
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make model` (the Murphi models, outside CI).
