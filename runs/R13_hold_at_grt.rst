@@ -392,6 +392,15 @@ lowest at +1.1 ps. At the 4,989 endpoints that were below 30 ps in R12's
 extraction, R13's global-route slack lies 1.6 ps above R12's extracted
 slack on average (median 1.0 ps).
 
+After the tree-stage change that holds the clock gates' test enables
+before the scan constraints are read was merged, ``make grt`` ran again
+at ``2434e25``. Every stage up to ``7_2_grt_hold`` gave the same database
+byte for byte. The shift session now read -24.3 ps before its repair and
+added 18 buffers (11 on chain links), and the last incremental route
+reports 95 overflows (at most 3 on one edge). FF hold reads +12.0 ps in
+both modes and SS setup +5.7 / +14.1 / +51.1 ps, with 49,121 cells and
+7,834 um2.
+
 Not checked
 -----------
 

@@ -139,12 +139,12 @@ before the clock tree.
      - 8,088 (cells)
      - hold met by a clock gate taken to SLVT, no ECO route; SIGNOFF OPEN, mutants alone open
    * - `R13 <R13_hold_at_grt.rst>`_
-     - ``b94508b``
+     - ``b94508b``, ``2434e25``
      - global route, from R12's scan stage
      - +5.7 (CLK_LL, global route)
      - 0
      - +12.0 (FF, both modes, global route)
-     - 28
+     - 28, 95
      - not run
-     - 7,832 (cells)
-     - FF hold repaired on global-route parasitics at 12 ps with fitted layer RC: 2,217 hold buffers against 4,765
+     - 7,832, 7,834 (cells)
+     - FF hold repaired on global-route parasitics at 12 ps with fitted layer RC: 2,217 and 2,229 hold buffers against 4,765

@@ -107,9 +107,10 @@ about 14 ps before the crossing registers on average at SS (R12: mean
 270.3 against 284.3 ps in `check_clocks.ss.rpt`), not the planned 40 ps
 of the design review's first row; the fast-corner hold repair now runs
 on global-route parasitics at a 12 ps margin and added 2,217 hold buffers
-where R12's tree-stage repair added 4,765 at 20 ps (R13), but that layout
-has not been routed in detail or signed off, and its last incremental
-global route reports 28 overflows;
+where R12's tree-stage repair added 4,765 at 20 ps (R13, 2,229 with the
+later shift-mode change), but that layout has not been routed in detail
+or signed off, and its last incremental global route reports 95
+overflows;
 the CRC logic is written
 separately in four units; counter 20 can undercount a burst of four or
 more malformed one-word packets inside one CLK_LL cycle; the bench's hub
