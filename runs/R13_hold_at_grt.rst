@@ -1,5 +1,5 @@
 R13: fast-corner hold repaired on global-route parasitics
-========================================================
+=========================================================
 
 In R12 the hold repair at FF after the clock trees added 4,744 hold
 buffers, about 9% of the cells, at a 20 ps margin over the constraints'
