@@ -1,5 +1,5 @@
 R14: fast-corner hold repaired on global-route parasitics
-========================================================
+=========================================================
 
 In R12 the hold repair at FF after the clock trees added 4,744 hold
 buffers, about 9% of the cells, at a 20 ps margin over the constraints'
@@ -391,6 +391,15 @@ three sets, none is predicted below 0 ps and three below 4 ps, the
 lowest at +1.1 ps. At the 4,989 endpoints that were below 30 ps in R12's
 extraction, R14's global-route slack lies 1.6 ps above R12's extracted
 slack on average (median 1.0 ps).
+
+After the tree-stage change that holds the clock gates' test enables
+before the scan constraints are read was merged, ``make grt`` ran again
+at ``2434e25``. Every stage up to ``7_2_grt_hold`` gave the same database
+byte for byte. The shift session now read -24.3 ps before its repair and
+added 18 buffers (11 on chain links), and the last incremental route
+reports 95 overflows (at most 3 on one edge). FF hold reads +12.0 ps in
+both modes and SS setup +5.7 / +14.1 / +51.1 ps, with 49,121 cells and
+7,834 um2.
 
 Not checked
 -----------

@@ -149,15 +149,15 @@ before the clock tree.
      - 7,729.6 (cells)
      - macro pins 34 ps ahead of the common latency; chains ordered along the tree, tree-stage hold buffers at FF 4,744 -> 1,289
    * - `R14 <R14_hold_at_grt.rst>`_
-     - ``b94508b``
+     - ``b94508b``, ``2434e25``
      - global route, from R12's scan stage
      - +5.7 (CLK_LL, global route)
      - 0
      - +12.0 (FF, both modes, global route)
-     - 28
+     - 28, 95
      - not run
-     - 7,832 (cells)
-     - FF hold repaired on global-route parasitics at 12 ps with fitted layer RC: 2,217 hold buffers against 4,765
+     - 7,832, 7,834 (cells)
+     - FF hold repaired on global-route parasitics at 12 ps with fitted layer RC: 2,217 and 2,229 hold buffers against 4,765
    * - `R15 <R15_eco_route.rst>`_
      - ``59247ad``, on R12's layout
      - ECO route of one hold buffer; sign-off's drc, routing and lvs
