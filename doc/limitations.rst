@@ -1,0 +1,92 @@
+Known limitations
+=================
+
+These are weaknesses of the design, its testbench and its flow that are
+known and not mended. None of them fails a check of the signed-off pass.
+Each names the run or test where it was seen.
+
+Design
+------
+
+After a short packet from the router, the idle request can stay asserted
+for about two CLK_TP cycles while its inputs are stale, and the clock
+gates then close briefly. The reply that follows is not cut, but the
+margin is one CLK_TP cycle. The testbench found no failure in 3,000
+random trials of this sequence, and a mutant that moves the fall of the
+transport receiver's busy flag one cycle earlier does cut the reply
+(``power`` run).
+
+The CRC functions of the hub receiver and transmitter moved into the CRC
+package as parallel forms. The encapsulator and decapsulator were proved
+equivalent to their earlier RTL with Yosys. For the two hub units the
+proof did not finish, so each new function was compared with the old one
+on zero and on every single-bit input, which settles an XOR-only
+function, and CRC-5 on all 2,048 inputs.
+
+Testbench
+---------
+
+The exit timing of U1 and U2 is checked exactly except in two cases, a
+DPH and a packet that arrives while the clocks stop or restart after
+earlier traffic. There the bench allows a window of one CLK_LL cycle,
+because the edge depends on the lane pairing in the transport receiver.
+The 64-cycle idle threshold and the hub model's rule that up to three
+headers numbered ahead of a stalled hub port count as sent again were
+measured from the RTL. The model's rule for counters 24 and 25 is exact
+only once the port has been stalled for at least 8 CLK_LL cycles.
+
+No bench check sees the macro clock gates run while nothing is written.
+A monitor bound into the register-file models was refused by sign-off's
+design check as the bench reaching inside the design. The idle-power
+measurement on the layout covers the gate's effect on power, but it does
+not run on mutants, so the mutant that leaves these gates open survives.
+
+The bench holds twelve runs, so the counter 20 burst, the Recovery with
+queued headers and the U2 exit after a configuration read are parts of
+``crc_errors``, ``header_errors`` and ``power``.
+
+Flow
+----
+
+The ECO routes its changed nets in one window around all of them, in a
+scratch copy of the layout with every other net held as special wiring.
+Edits spread over the block keep most cells in the copy and cost up to
+about 20 minutes of pin access at 2 threads, and a net that needs more
+than the window's 10 um margin stops the session. The route reads wire
+patches from raw database entries and compares the copied wiring shape by
+shape, and it clears the access points before removing cells, since the
+router otherwise crashes when it writes them back (run R15).
+
+The ECO's capture-branch swap judges hold only. In the functional FF
+session it comes after the SS setup session, so a setup loss that it
+caused would be seen only by sign-off.
+
+The repair sessions after the tree pick the port budgets' reference
+register before any wire parasitics are estimated, where sign-off picks
+it with extracted ones. On R12's tree-stage database in shift mode at FF
+the worst scan input hold read -20.3 ps, and -19.6 ps with placement
+parasitics estimated before the pick.
+
+Ordering each scan chain along the clock tree lengthens the chains'
+wiring from 19.4 to 27.8 mm (run R13).
+
+``flow/floorplan.tcl`` and ``flow/drt.tcl`` still set the routing layers
+themselves, beside ``flow/route_layers.tcl``. ``load_design`` holds the
+clock gates' test enables on either ``SCAN_EN`` or its ``ungate``
+argument.
+
+Hand-off views
+--------------
+
+The Liberty models carry the functional mode only. The scan ports get no
+arcs, and the context constraints put no constraint on the reset pins.
+The output tables are matched to the flat block at the 5 fF load of the
+constraints, and their slope is the one that ``write_timing_model``
+writes. ``write_timing_model`` changes the timing of later commands in
+its session, so ``flow/views.tcl`` measures before it writes. The mode
+constraints in the views source the sign-off command's SDC helpers, so
+the level above needs them too.
+
+The IR-drop figure rests on the register files' typical Liberty power,
+54.4 mW for the 16 macros, which is more than the 16 mW that the
+specification assumes (Chip integration, section IR drop).
