@@ -29,10 +29,6 @@ proc pin_slew {pin} {
   return [sta::time_sta_ui [tcl::mathfunc::max [$vertex slew rise max] [$vertex slew fall max]]]
 }
 
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 puts $report "clock pins over $target ps at TT, with sign-off parasitics"
 
@@ -52,53 +48,15 @@ puts $report "worst clock pin slew: [format %.1f $worst] ps, [dict size $over] n
 remove_fillers
 set before [cell_snapshot $block]
 set split {}
-set index 0
 dict for {name pins} $over {
   set net [$block findNet $name]
-  set driver [driver $net]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+  set moved [split_net $block $net $pins clkbuf_split clknet_split CLOCK]
+  if {$moved eq ""} {
     puts $report "  $name: not driven by a buffer, left as it is"
     continue
   }
-  # registers nearer to a pin over the target than to the buffer move
-  set home [center $driver]
-  set far [lmap iterm $pins {center [$iterm getInst]}]
-  set moving {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set here [center [$iterm getInst]]
-    set nearest [tcl::mathfunc::min {*}[lmap point $far {distance $here $point}]]
-    if {$nearest < [distance $here $home]} {
-      lappend moving $iterm
-    }
-  }
-  while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
-  set new_net [odb::dbNet_create $block clknet_split_$index]
-  $new_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $new_net
-  set x 0
-  set y 0
-  foreach iterm $moving {
-    lassign [center [$iterm getInst]] px py
-    incr x $px
-    incr y $py
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  set box [$driver getBBox]
-  $buffer setLocation [expr {$x / [llength $moving] - [$box getDX] / 2}] \
-    [expr {$y / [llength $moving] - [$box getDY] / 2}]
-  $buffer setPlacementStatus PLACED
-  # the old wire still reaches the moved pins
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   lappend split $name
-  puts $report "  $name: [llength $moving] of [expr {[llength [$net getITerms]] - 1 + [llength $moving]}] registers to clkbuf_split_$index"
+  puts $report "  $name: $moved"
 }
 
 legalize_changes $block $before

@@ -15,6 +15,13 @@ set report [open $build/[file rootname $::env(OUTPUT)].rpt w]
 set changed [lmap net [unrouted_nets $block] {$net getName}]
 puts $report "nets without wire after the edits: [llength $changed]"
 
+# every net that an ECO route wrote, for the spacing check after it
+set list [open $build/10_6_eco_route.nets a]
+foreach name $changed {
+  puts $list $name
+}
+close $list
+
 proc overlaps {box window} {
   lassign $box left bottom right top
   lassign $window x1 y1 x2 y2

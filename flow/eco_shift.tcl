@@ -25,6 +25,23 @@ set before [cell_snapshot $block]
 set buffered [buffer_logic_ports $block]
 puts $report "\nport buffers on [llength $buffered] ports: $buffered"
 
+# pins over the slew limit, from the violator report
+proc slew_violators {} {
+  global build
+  sta::redirect_file_begin $build/slew_violators.rpt
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set violators [open $build/slew_violators.rpt]
+  set pins {}
+  foreach line [split [read $violators] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  close $violators
+  return $pins
+}
+
 # slew
 # Nets that case analysis holds constant get no slew, so the test ports and
 # the gates' test enables are released meanwhile. repair_design estimates
@@ -37,20 +54,11 @@ set slew_misses [sta::max_slew_violation_count]
 puts $report "\nslew misses with sign-off parasitics: $slew_misses"
 if {$slew_misses} {
   # An RVT driver is taken to LVT first: same footprint and pins, so no
-  # wire changes and the block needs no new route. Buffers come only where
-  # that is not enough.
-  sta::redirect_file_begin $build/slew_violators.rpt
-  report_check_types -max_slew -violators
-  sta::redirect_file_end
-  set violators [open $build/slew_violators.rpt]
-  set pins {}
-  foreach line [split [read $violators] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
-      lappend pins $name
-    }
-  }
-  close $violators
-  foreach name $pins {
+  # wire changes. A net that still misses gets a second buffer among its
+  # far loads, as the clock step splits a leaf. repair_design stays for
+  # nets that no buffer drives, since R16's long select net in the
+  # encapsulator (44 loads, 0.37 ns at SS) kept its miss through it.
+  foreach name [slew_violators] {
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       puts $report "  $name: not found in the database, left to repair_design"
@@ -70,7 +78,25 @@ if {$slew_misses} {
   set slew_misses [sta::max_slew_violation_count]
   puts $report "slew misses after the threshold swaps: $slew_misses"
   if {$slew_misses} {
-    repair_design
+    set over [dict create]
+    foreach name [slew_violators] {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend over [[$iterm getNet] getName] $iterm
+      }
+    }
+    set unsplit 0
+    dict for {name pins} $over {
+      set moved [split_net $block [$block findNet $name] $pins slewbuf_split slewnet_split SIGNAL]
+      if {$moved eq ""} {
+        incr unsplit
+        continue
+      }
+      puts $report "  $name: $moved"
+    }
+    if {$unsplit} {
+      repair_design
+    }
   }
 }
 set_case_analysis 1 $test_ports

@@ -202,3 +202,57 @@ proc speed_capture_branches {block margin report} {
   }
   return $kept
 }
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# a second buffer for a net whose far pins miss a slew limit
+# It is driven from the same net as the net's own buffer and placed among
+# the pins over the limit and the loads nearer to them than to the buffer;
+# those loads move to it. Returns what moved, or "" for a net that no buffer
+# drives.
+proc split_net {block net pins cell_prefix net_prefix sig_type} {
+  set driver [driver $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return ""
+  }
+  set home [center $driver]
+  set far [lmap iterm $pins {center [$iterm getInst]}]
+  set moving {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set here [center [$iterm getInst]]
+    set nearest [tcl::mathfunc::min {*}[lmap point $far {distance $here $point}]]
+    if {$nearest < [distance $here $home]} {
+      lappend moving $iterm
+    }
+  }
+  set index 0
+  while {[$block findInst ${cell_prefix}_$index] ne "NULL" || [$block findNet ${net_prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${cell_prefix}_$index]
+  set new_net [odb::dbNet_create $block ${net_prefix}_$index]
+  $new_net setSigType $sig_type
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  set x 0
+  set y 0
+  foreach iterm $moving {
+    lassign [center [$iterm getInst]] px py
+    incr x $px
+    incr y $py
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set box [$driver getBBox]
+  $buffer setLocation [expr {$x / [llength $moving] - [$box getDX] / 2}] \
+    [expr {$y / [llength $moving] - [$box getDY] / 2}]
+  $buffer setPlacementStatus PLACED
+  # the old wire still reaches the moved pins
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return "[llength $moving] of [expr {[llength [$net getITerms]] - 1 + [llength $moving]}] loads to ${cell_prefix}_$index"
+}

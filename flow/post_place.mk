@@ -65,8 +65,9 @@ finish: $(BUILD)/9_final.odb
 # one corner a session as sign-off times them: clock slew at the typical
 # corner; port buffers, slew and the chains' hold in shift mode at the slow
 # corner, then at the fast one; functional setup at the slow corner and hold
-# at the fast one, then routing of what changed
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl flow/eco_steps.tcl flow/database.tcl flow/ports.tcl flow/finish.tcl
+# at the fast one, then routing of what changed, and again of the nets at any
+# spacing marker that the route left
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/route_layers.tcl flow/eco_steps.tcl flow/database.tcl flow/ports.tcl flow/finish.tcl
 
 $(BUILD)/10_eco.inputs: $(BUILD)/9_final.odb FORCE
 	$(call inputs,$< $(wildcard $(SPEF_DIR)/*.spef) $(ECO_SCRIPTS) $(TIMING) $(SHIFT_SDC))
@@ -82,8 +83,17 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.inputs
 	  $(OPENROAD_RUN) -log $(BUILD)/10_4_eco_setup.log flow/eco.tcl
 	CORNERS=ff INPUT=10_4_eco_setup.odb OUTPUT=10_5_eco_hold.odb SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_5_eco_hold.log flow/eco.tcl
+	rm -f $(BUILD)/10_6_eco_route.nets
 	INPUT=10_5_eco_hold.odb OUTPUT=10_6_eco_route.odb \
 	  $(OPENROAD_RUN) -log $(BUILD)/10_6_eco_route.log flow/eco_route.tcl
+	for attempt in 1 2 3 4; do \
+	  INPUT=10_6_eco_route.odb OUTPUT=10_6_eco_check.odb \
+	    $(OPENROAD_RUN) -log $(BUILD)/10_6_eco_check.log flow/eco_check.tcl || exit 1; \
+	  grep -q '^nets to route again: 0$$' $(BUILD)/10_6_eco_check.rpt && break; \
+	  if [ $$attempt = 4 ]; then echo "eco: spacing markers left after four routes"; exit 1; fi; \
+	  INPUT=10_6_eco_check.odb OUTPUT=10_6_eco_route.odb \
+	    $(OPENROAD_RUN) -log $(BUILD)/10_6_eco_route.log flow/eco_route.tcl || exit 1; \
+	done
 	INPUT=10_6_eco_route.odb OUTPUT=10_eco $(OPENROAD_RUN) -log $(BUILD)/10_eco.log flow/finish.tcl
 
 eco: $(BUILD)/10_eco.odb

@@ -1,0 +1,91 @@
+source [file dirname [info script]]/eco_steps.tcl
+set_thread_count 8
+
+# The ECO's route holds every other net as special wires, and the router
+# keeps no corner spacing to them: R16's first ECO route left three corner
+# spacing misses on M3, each between a changed net and a held one. The
+# router's checker, run on the whole layout around the changed nets, finds
+# them, and both nets of each such marker lose their wires, so that the next
+# route takes them together as ordinary nets.
+read_db $::env(BUILD_DIR)/$::env(INPUT)
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set name [file rootname $::env(OUTPUT)]
+
+set changed {}
+set list [open $build/10_6_eco_route.nets]
+foreach net_name [split [read $list] \n] {
+  if {$net_name ne "" && $net_name ni $changed} {
+    lappend changed $net_name
+  }
+}
+close $list
+
+# names as the database keeps them, brackets escaped
+proc find_net {block net_name} {
+  return [$block findNet $net_name]
+}
+
+# markers within 3 um of each changed net's cells
+set margin [expr {3 * $dbu}]
+set conflicts {}
+set index 0
+foreach net_name $changed {
+  set net [find_net $block $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  set file $build/${name}_$index.drc
+  incr index
+  drt::check_drc -box $area -output_file $file -marker_name eco_check
+  set markers [open $file]
+  set type ""
+  foreach line [split [read $markers] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.*)$} $source -> source_net]} {
+          lappend nets $source_net
+        }
+      }
+      # a marker between two nets, one of them changed
+      if {[llength $nets] == 2 && [regexp -nocase spacing $type]} {
+        if {[lindex $nets 0] in $changed || [lindex $nets 1] in $changed} {
+          dict set conflicts [join [lsort $nets] " and "] $type
+        }
+      }
+    }
+  }
+  close $markers
+}
+
+set report [open $build/$name.rpt w]
+set unrouted {}
+dict for {pair type} $conflicts {
+  puts $report "  $type: $pair"
+  foreach net_name [split [string map {" and " \n} $pair] \n] {
+    set net [find_net $block $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend unrouted $net_name
+    }
+  }
+}
+puts $report "spacing markers at changed nets: [dict size $conflicts]"
+puts $report "nets to route again: [llength $unrouted]"
+close $report
+write_db $build/$::env(OUTPUT)
