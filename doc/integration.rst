@@ -2,17 +2,18 @@ Chip integration
 ================
 
 Bantayan-U3A (``u3a``) is delivered as a hard block of 177.12 by 112.32 um
-in ASAP7. It is one flat level of standard cells with 16 register-file
-macros, routed on M1 to M7, and it takes one functional clock (``clk_tp``),
-three asynchronous resets, a divider sync input and a scan port. The level
-above places the block, feeds VDD and VSS to its M7 straps, routes to the
-pins on three edges and times the ports against the block's models and
-constraints.
+in ASAP7, and the figures in this reference come from run R16, one ``make
+signoff`` on a clean checkout of commit ``bdb7a45`` (documents and the
+idle-power script at ``15f2654``), on its layout after the ECO
+(``10_eco``). The block is one flat level of standard cells with 16
+register-file macros, routed on M1 to M7, and it takes one functional
+clock (``clk_tp``), three asynchronous resets, a divider sync input and a
+scan port. The level above places the block, feeds VDD and VSS to its M7
+straps, routes to the pins on three edges and times the ports against the
+block's models and constraints.
 
-Figures come from run R12 (a clean checkout of commit ``4bd4a81``, one
-``make signoff``) on its layout after the ECO, ``10_eco``, unless a section
-names another source. Positions are in um from the lower left corner of
-the die.
+A section that uses another source names it. Positions are in um from the
+lower left corner of the die.
 
 Outline
 -------
@@ -44,41 +45,42 @@ Every signal pin is a 0.024 by 0.084 um shape on the die edge, on M4 on
 the west and east edges and on M5 on the south edge. The flow places pins
 at least 0.096 um apart and at least 2.16 um from a corner, inside the
 regions below, so the order within a region can change from run to run.
-The abstract LEF of a run gives the exact positions.
+The abstract LEF of a run gives the exact positions. The span is the extent
+of the pin shapes of a group.
 
-.. list-table:: Pin regions and R12 positions
+.. list-table:: Pin regions and R16 positions
    :header-rows: 1
 
    * - Ports
      - Pins
      - Edge, layer
      - Region (um)
-     - R12 span (um)
+     - R16 span (um)
    * - ``tp_rx_*``
      - 71
      - west, M4
      - y 56.16 to 110.16
-     - y 56.21 to 62.93
+     - y 56.21 to 62.95
    * - ``tp_tx_*``
      - 72
      - west, M4
      - y 2.16 to 56.16
-     - y 25.49 to 56.11
+     - y 27.79 to 56.14
    * - ``hub_dn_*``
      - 145
      - east, M4
      - y 61.56 to 110.16
-     - y 61.58 to 100.18
+     - y 61.58 to 96.07
    * - ``sb_*``
      - 15
      - east, M4
      - y 50.76 to 61.56
-     - y 50.83 to 61.49
+     - y 50.83 to 61.51
    * - ``hub_up_*``
      - 145
      - east, M4
      - y 2.16 to 50.76
-     - y 5.62 to 50.74
+     - y 5.04 to 50.76
    * - ``clk_tp``, ``scan_clk``, ``div_sync``, ``rst_*_n``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 40
@@ -155,9 +157,10 @@ the supply pins.
      - 2.151 to 110.169
 
 Each strap is 0.544 um wide, and a VSS strap lies 0.544 um west of each
-VDD strap. Strap counts and positions were read from R12's ``10_eco``
-database. The level above connects every strap from M8, because the IR-
-drop figure below assumes an ideal supply at all 16 straps of each net.
+VDD strap. Strap counts and positions were read from the DEF of R16's
+``10_eco`` and match R12's. The level above connects every strap from M8,
+because the IR-drop figure below assumes an ideal supply at all 16 straps
+of each net.
 
 Views
 -----
@@ -245,7 +248,7 @@ the flat block's at the same corner. A model slack must lie within 5 ps
 above the flat slack, and no more than 5 ps below the flat slack without
 pessimism removal, which the model cannot carry.
 
-.. list-table:: Model slack less flat slack on R12's 10_eco (ps)
+.. list-table:: Model slack less flat slack, R16 (ps)
    :header-rows: 1
 
    * - Interface
@@ -253,27 +256,27 @@ pessimism removal, which the model cannot carry.
      - TT setup / hold
      - FF setup / hold
    * - Transport (143 ports)
-     - +2.5 to +4.0 / -3.0 to -1.1
-     - +1.2 to +3.0 / -2.2 to -0.3
-     - +0.5 to +2.2 / -1.6 to +0.1
+     - +2.7 to +4.1 / -2.1 to -0.2
+     - +1.3 to +3.1 / -1.7 to -0.3
+     - +0.6 to +2.3 / -1.2 to 0.0
    * - Hub (290 ports)
-     - -21.4 to -19.6 / -27.3 to -25.0
-     - -15.0 to -13.0 / -18.5 to -16.5
-     - -11.9 to -10.1 / -13.8 to -12.3
+     - -21.7 to -20.5 / -27.1 to -25.5
+     - -15.2 to -13.6 / -18.5 to -16.8
+     - -12.0 to -10.6 / -14.0 to -12.6
    * - Sideband (14 ports)
-     - -21.4 to -20.8 / -25.5 to -25.0
-     - -15.0 to -13.8 / -17.6 to -16.5
-     - -11.9 to -10.5 / -13.5 to -12.3
+     - -21.7 to -21.3 / -25.7 to -25.5
+     - -15.2 to -14.1 / -17.8 to -16.8
+     - -12.0 to -10.9 / -13.6 to -12.6
    * - ``div_sync``
-     - +3.0 / -1.4
-     - +2.3 / -1.3
-     - +1.8 / -0.8
+     - +3.1 / -1.3
+     - +2.4 / -1.2
+     - +1.8 / -0.7
 
-All three corners pass. The hub and sideband models read 10 to 27 ps
+All three corners pass. The hub and sideband models read 10.6 to 27.1 ps
 below the flat block, within the allowance for the flat analysis's
 pessimism removal.
 
-.. list-table:: Latency of ``clk_tp`` at the port registers, R12 (ps)
+.. list-table:: Latency of ``clk_tp`` at the port registers, R16 (ps)
    :header-rows: 1
 
    * - Interface
@@ -283,24 +286,24 @@ pessimism removal.
      - FF mean
    * - Transport
      - 143
-     - 278.0 / 283.8 / 290.9
-     - 219.1
-     - 186.0
+     - 273.5 / 278.9 / 286.7
+     - 215.4
+     - 183.1
    * - Hub
      - 440
-     - 259.0 / 266.6 / 282.8
-     - 205.5
-     - 174.2
+     - 260.3 / 270.4 / 291.0
+     - 208.1
+     - 176.2
    * - Sideband
      - 14
-     - 270.8 / 274.7 / 276.0
-     - 214.6
-     - 184.3
+     - 283.7 / 287.3 / 290.6
+     - 223.8
+     - 191.7
    * - ``div_sync``
      - 1
-     - 285.8
-     - 222.1
-     - 189.7
+     - 287.4
+     - 224.4
+     - 192.8
 
 The models describe the functional mode alone. The scan chain ports have
 no arc, and shift mode is timed only in the flat block.
@@ -343,10 +346,10 @@ side of the level above runs its own divide-by-4 of the same CLK_TP, and
 CLK_TP cycle in the cycle before a hub CLK_LL rising edge. The hub ports
 are then timed as CLK_LL paths on both sides.
 
-The trees of all three clocks are built to one latency. In R12 the mean
-arrival at the registers is 291.9, 281.6 and 285.8 ps (CLK_TP, CLK_PB,
-CLK_LL) at SS, 220.3, 216.5 and 218.3 ps at TT, and 183.3, 183.5 and
-184.0 ps at FF. The port budgets count from this mean arrival, so the
+The trees of all three clocks are built to one latency. In R16 the mean
+arrival at the registers is 290.8, 288.3 and 287.0 ps (CLK_TP, CLK_PB,
+CLK_LL) at SS, 220.9, 221.9 and 219.1 ps at TT, and 184.9, 188.0 and
+184.6 ps at FF. The port budgets count from this mean arrival, so the
 clock tree of the level above treats ``clk_tp`` as a sink with this
 latency, which the models give as the clock tree path of ``clk_tp`` and
 the insertion report gives for each interface.
@@ -449,7 +452,8 @@ returned. The link-state engine starts in Rx.Detect after a CLK_LL reset,
 so headers flow to the hub once the link has reached U0. The bench runs
 each reset alone in mid-traffic (``reset_tp``, ``reset_pb`` and
 ``reset_ll``) and the divider sync cases (``div_sync``), and all four pass
-on the RTL and on both netlists of R12.
+on the RTL and on both netlists of R12 (R16's sign-off run had not finished
+when this was written).
 
 Scan
 ----
@@ -483,13 +487,14 @@ held steady while the chains shift. Each chain starts with an AND of its
 ``scan_in`` and ``scan_en`` and ends with an AND of its last flop and
 ``scan_en``. Only shift is a timed mode, so capture is not checked.
 
-The chains hold 9,196 flops. The twelve flops of the three reset
+The chains hold 9,202 flops. The twelve flops of the three reset
 synchronizers are left out. Each flop drives the next from QN, so a chain
 with an odd number of flops delivers the complement of what was shifted
-in. Chains are stitched after placement, so their lengths can change from
-run to run (``build/u3a/5_scan.chains`` lists them).
+in. Chains are stitched after placement and ordered again along the clock
+tree, so their lengths can change from run to run
+(``build/u3a/6_1_cts.chains`` lists them as they stand after the tree).
 
-.. list-table:: R12 chains
+.. list-table:: R16 chains
    :header-rows: 1
 
    * - Chains
@@ -506,16 +511,16 @@ run to run (``build/u3a/5_scan.chains`` lists them).
      - none
    * - 3 to 9
      - CLK_PB
-     - 606 or 607
-     - 3, 5, 6, 7, 8
+     - 607
+     - all seven
    * - 10 to 15
      - CLK_LL
-     - 657 or 658
-     - 14, 15
+     - 658 or 659
+     - 12, 14
 
-A full load of the longest chain takes 658 SCAN_CLK cycles. ``make
+A full load of the longest chain takes 659 SCAN_CLK cycles. ``make
 scan-shift`` shifts 64 bits through every chain of the final netlist and
-compares them (R12: 16 chains, 722 cycles, pass).
+compares them (R16: 16 chains, 723 cycles, pass).
 
 Power and IR drop
 -----------------
@@ -526,10 +531,13 @@ register file, 16 mW for the 16 macros.
 
 Sign-off measures the drop with ideal supplies at the 16 M7 straps of each
 net, at 0.7 V, with the power of every instance over its own run of the
-sustained workload at TT (66.1 mW in R12). That power gives the register
-files what their typical Liberty states, 3.90 mW for each 128x64 and 2.90
-mW for each 32x46 macro, 54.4 mW together, which is more than the
-specification assumes.
+sustained workload at TT. Each register file takes the power that its
+typical Liberty gives over the workload, with the specification's assumed
+power added on top. The figures of this section are R12's, because R16's
+sign-off run had not finished when they were written. R12 reads 66.1 mW in
+all. Of this the register files take 54.4 mW, which is 2.40 mW each from
+the Liberty plus the assumed power, so 3.90 mW for each 128x64 and 2.90 mW
+for each 32x46 macro.
 
 .. list-table:: Static IR drop, R12
    :header-rows: 1
@@ -585,7 +593,7 @@ and the gates that synthesis inserted). Any other cell goes with the
 clock that launches the paths at its outputs, or to the crossing logic
 when more than one clock does. Leakage is kept apart in its own rows.
 
-.. list-table:: Idle power, R12's ``10_eco`` at TT
+.. list-table:: Idle power, R16 at TT
    :header-rows: 1
 
    * - Group
@@ -594,34 +602,34 @@ when more than one clock does. Leakage is kept apart in its own rows.
      - Idle (mW)
    * - CLK_TP clock network
      - 248
-     - 1.244
-     - 0.691
+     - 1.192
+     - 0.660
    * - CLK_PB clock network
-     - 871
-     - 2.927
+     - 868
+     - 3.008
      - 0.001
    * - CLK_LL clock network
-     - 1,003
-     - 1.151
-     - 0.479
+     - 1,020
+     - 1.145
+     - 0.474
    * - CLK_TP logic
-     - 3,501
-     - 1.205
-     - 0.401
+     - 2,846
+     - 1.154
+     - 0.399
    * - CLK_PB logic
-     - 25,502
-     - 4.403
+     - 23,613
+     - 4.316
      - 0.000
    * - CLK_LL logic
-     - 17,082
-     - 1.204
-     - 0.193
+     - 15,823
+     - 1.214
+     - 0.194
    * - Crossing logic
-     - 1,917
-     - 0.114
+     - 1,929
+     - 0.123
      - 0.000
    * - Unclocked cells
-     - 1,503
+     - 1,509
      - 0.000
      - 0.000
    * - Register files, dynamic
@@ -629,34 +637,31 @@ when more than one clock does. Leakage is kept apart in its own rows.
      - 36.317
      - 0.000
    * - Leakage of the cells
-     - 51,627
-     - 0.132
-     - 0.151
+     - 47,856
+     - 0.133
+     - 0.153
    * - Leakage of the register files
      - 16
      - 2.062
      - 2.062
    * - Total
-     - 51,643
-     - 50.758
-     - 3.978
+     - 47,872
+     - 50.665
+     - 3.944
 
-Idle takes 7.8% of the workload's power, against the limit of 15%. These
-figures were measured by ``make idle-power`` on R12's ``10_eco`` with the
-script of commit ``bdf30b3``, and the check on the dump added in commit
-``65e16b0`` passes on the same dumps with the same figures. In idle, the
-leakage of the register files is about half of what is left, and the free-
-running CLK_TP branch with its registers and the CLK_LL tree make up most
-of the rest. In the workload the register files take 72% of the power.
+Idle takes 7.8% of the workload's power, against the limit of 15%. In
+idle, the leakage of the register files is about half of what is left,
+and the free-running CLK_TP branch with its registers and the CLK_LL tree
+make up most of the rest. In the workload the register files take 72% of
+the power.
 
-The R12 run itself, with the script of commit ``4bd4a81``, reported 3.981
-mW against 79.749 mW (5.0%). Its dump left out every net and cell whose
-name begins with an underscore, most of the synthesized logic, so only
-69,124 of 181,330 pins had their activity from the simulation, and the
-power tool estimated the rest from the cells' inputs. That estimate put
-35.9 mW into the workload's logic, where the full dump gives 6.9 mW. The
-script now fails when fewer than 99% of the pins take their activity from
-the dump.
+The script fails when fewer than 99% of the pins take their activity from
+the dump. Runs up to R12 dumped no net or cell whose name begins with an
+underscore, which is most of the synthesized logic, and the power tool
+estimated the activity of those pins from the cells' inputs. That
+estimate put 35.9 mW into the workload's logic, so R12 reported 3.981
+against 79.749 mW (5.0%). The full dump gives 3.978 against 50.758 mW
+(7.8%) on R12's ``10_eco``.
 
 Power at the typical corner from the zero-delay activity leaves out
 glitches, and the register files' part rests on their typical-only
