@@ -12,8 +12,11 @@ scan port. The level above places the block, feeds VDD and VSS to its M7
 straps, routes to the pins on three edges and times the ports against the
 block's models and constraints.
 
-A section that uses another source names it. Positions are in um from the
-lower left corner of the die.
+R16's sign-off run ended SIGNOFF FAIL on two checks, so the block is not
+signed off. The router's checker finds three corner-spacing markers on M3,
+and 32 to 39 pins, depending on the corner, exceed the slew limit of
+320 ps (374 ps at worst, at FF). A section that uses another source names
+it. Positions are in um from the lower left corner of the die.
 
 Outline
 -------
@@ -452,8 +455,7 @@ returned. The link-state engine starts in Rx.Detect after a CLK_LL reset,
 so headers flow to the hub once the link has reached U0. The bench runs
 each reset alone in mid-traffic (``reset_tp``, ``reset_pb`` and
 ``reset_ll``) and the divider sync cases (``div_sync``), and all four pass
-on the RTL and on both netlists of R12 (R16's sign-off run had not finished
-when this was written).
+on the RTL and on both netlists of R16.
 
 Scan
 ----
@@ -490,9 +492,9 @@ held steady while the chains shift. Each chain starts with an AND of its
 The chains hold 9,202 flops. The twelve flops of the three reset
 synchronizers are left out. Each flop drives the next from QN, so a chain
 with an odd number of flops delivers the complement of what was shifted
-in. Chains are stitched after placement and ordered again along the clock
-tree, so their lengths can change from run to run
-(``build/u3a/6_1_cts.chains`` lists them as they stand after the tree).
+in. Chains are stitched after placement, so their lengths can change from
+run to run, and the clock tree stage orders each chain again
+(``build/u3a/6_1_cts.chains`` lists them as they then stand).
 
 .. list-table:: R16 chains
    :header-rows: 1
@@ -533,23 +535,21 @@ Sign-off measures the drop with ideal supplies at the 16 M7 straps of each
 net, at 0.7 V, with the power of every instance over its own run of the
 sustained workload at TT. Each register file takes the power that its
 typical Liberty gives over the workload, with the specification's assumed
-power added on top. The figures of this section are R12's, because R16's
-sign-off run had not finished when they were written. R12 reads 66.1 mW in
-all. Of this the register files take 54.4 mW, which is 2.40 mW each from
-the Liberty plus the assumed power, so 3.90 mW for each 128x64 and 2.90 mW
-for each 32x46 macro.
+power added on top. R16 reads 66.0 mW in all. Of this the register files
+take 54.4 mW, which is 2.40 mW each from the Liberty plus the assumed
+power, so 3.90 mW for each 128x64 and 2.90 mW for each 32x46 macro.
 
-.. list-table:: Static IR drop, R12
+.. list-table:: Static IR drop, R16
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst point
    * - VDD
-     - 1.24% (8.66 mV)
+     - 1.24% (8.67 mV)
      - ``dn_header_buffer.column[1]``, (120.98, 101.90)
    * - VSS
-     - 0.99% (6.92 mV)
+     - 0.99% (6.91 mV)
      - ``dn_header_buffer.column[3]``, (139.98, 101.14)
 
 The drop of the level above up to the M7 straps adds to these figures, so
