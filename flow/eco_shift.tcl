@@ -53,26 +53,28 @@ unset_case_analysis $test_ports
 set slew_misses [sta::max_slew_violation_count]
 puts $report "\nslew misses with sign-off parasitics: $slew_misses"
 if {$slew_misses} {
-  # An RVT driver is taken to LVT first: same footprint and pins, so no
-  # wire changes. A net that still misses gets a second buffer among its
-  # far loads, as the clock step splits a leaf. repair_design stays for
-  # nets that no buffer drives, since R16's long select net in the
-  # encapsulator (44 loads, 0.37 ns at SS) kept its miss through it.
-  foreach name [slew_violators] {
-    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      puts $report "  $name: not found in the database, left to repair_design"
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L lvt]} continue
-      set lvt_master [[ord::get_db] findMaster $lvt]
-      if {$lvt_master eq "NULL"} continue
-      $inst swapMaster $lvt_master
-      puts $report "  $name: driver [$inst getName] from $master to $lvt"
+  # The driver is taken to its faster threshold twin first, one step a
+  # round (RVT, LVT, SLVT): same footprint and pins, so no wire changes. A
+  # net that still misses gets a second buffer among its far loads, as the
+  # clock step splits a leaf. repair_design stays for nets that no buffer
+  # drives, since R16's long select net in the encapsulator (44 loads,
+  # 0.37 ns at SS) kept its miss through it.
+  for {set round 0} {$round < 2 && [sta::max_slew_violation_count]} {incr round} {
+    set swapped {}
+    foreach name [slew_violators] {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts $report "  $name: not found in the database, left to repair_design"
+        continue
+      }
+      set driver [driver [$iterm getNet]]
+      if {$driver eq "NULL" || $driver in $swapped} continue
+      set master [[$driver getMaster] getName]
+      set twin [faster_twin $master]
+      if {$twin eq ""} continue
+      $driver swapMaster [[ord::get_db] findMaster $twin]
+      lappend swapped $driver
+      puts $report "  $name: driver [$driver getName] from $master to $twin"
     }
   }
   set slew_misses [sta::max_slew_violation_count]
