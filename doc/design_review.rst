@@ -5,7 +5,8 @@ Each row is a fault in the architecture of Bantayan-U3A, shown by a
 concrete failing case, with its severity, the fix that the specification
 now carries and the test or run that covers it. Rows 1 to 12 were found
 in the plan before design work began, rows A to E in later changes to the
-architecture, and rows M1 to M5 by the header retry models.
+architecture, rows M1 to M5 by the header retry models, and rows F to K in
+the closure of the routed block.
 
 Testbench runs are named by their ``+test`` argument, and "passing" means
 that the run passed on the RTL of commit ``6f0d4cc``. A cover marked "not
@@ -32,10 +33,11 @@ run yet" exists only as a requirement of the specification at this point.
        settling step and the extracted layout are allowed for.
      - Clock tree run R05 (macro pins 20 ps early on average); runs R08
        to R10 and R12 on the routed block (R12: 14 ps early at SS on
-       average, the north groups late, 14 hold buffers at macro inputs);
-       tree stage run R13 (26 ps ahead of the crossing registers at SS,
-       23 ps at FF, 49.9 ps of spread at worst, 9 hold buffers at macro
-       inputs; not routed yet)
+       average, the north groups late, 323 hold buffers at macro inputs);
+       tree stage run R13; routed run R16 (36.8 ps ahead of the crossing
+       registers at SS with extraction, 63.1 ps of spread; 262.5 hold
+       buffers at macro inputs against R12's 323, so the skew budget now
+       limits the lead and the row stays closed with that reason)
    * - 2
      - Columns of one 128x64 over one 32x46 macro (50.4 um) fill 101 of
        102 um of core height. No row crosses the macro band, and only M6
@@ -133,8 +135,11 @@ run yet" exists only as a requirement of the specification at this point.
      - high
      - The CLK_LL macro clock pins sit behind one gate per buffer, which is
        off in idle.
-     - Idle power script on ``idle`` and ``workload`` activity: 5.0% of the
-       workload's power at TT on the routed block (R08, R09, R10, R12)
+     - Idle power script on ``idle`` and ``workload`` activity at TT on the
+       routed block: 7.8% of the workload's power on R12's layout once every
+       net of the netlist is dumped (the earlier 5.0% left out the
+       synthesized nets and overstated the workload); 7.8% on R16's
+       layout (3.944 against 50.665 mW)
    * - 12
      - Trees built to the separate insertion limits of 350 and 420 ps put
        CLK_TP and CLK_PB crossing registers 70 ps apart, which leaves
@@ -232,3 +237,70 @@ run yet" exists only as a requirement of the specification at this point.
      - A DPH counts as holding a slot from the cycle after it is taken,
        and ``hub_up_ready`` is computed from registers only.
      - Pipeline model, run and passing; ``short_dpps``, passing
+   * - F
+     - Five of 30 mutants survive the bench, one more than the 26 that
+       the specification asks for. One of them (the transport receiver's
+       lane register reloaded at every edge) breaks the reply that follows
+       a U2 exit just after a configuration read, a sequence that no run
+       made, since the exit timing was not specified.
+     - medium
+     - The exit timing of U1 and U2 is specified for every cause in
+       cycles of CLK_LL, and the bench checks it at every exit, with a U2
+       exit after a configuration read while headers arrive. Four
+       survivors are left with their arguments in run R16's record.
+     - Mutation check, 26 of 30 (19 of 20 in control), ``power`` passing
+   * - G
+     - Counter 20 counts a burst of four one-word malformed packets in one
+       CLK_LL cycle as none, and 1,000 as four or none. The decapsulator's
+       event counter is two bits wide and wraps before the configuration
+       unit samples it.
+     - low
+     - The event counter is four bits wide and its sum per CLK_PB cycle
+       three bits, so a CLK_LL cycle adds at most 14 and never wraps.
+     - ``crc_errors`` (twelve malformed packets back to back), passing
+   * - H
+     - The bench's hub model expects 37 first-time and 7 repeated headers
+       where the adapter counts 34 and 10, after a Recovery with headers
+       queued behind a stalled hub port.
+     - low
+     - The model counts a header numbered ahead of a stalled port before
+       Recovery as sent again, as the interface now states.
+     - ``header_errors`` (Recovery with queued headers), passing
+   * - I
+     - The tree stage repaired hold at FF on placement parasitics with
+       20 ps beyond the constraint, because placement read hold about
+       19 ps better than extraction. In R12 that took 4,744 hold buffers,
+       about 9% of the cells, 4,057 of them on scan chain links between
+       two clock leaves.
+     - medium
+     - Layer RC is fitted to the extraction of R12's layout, hold is
+       repaired on global-route parasitics with a 12 ps margin measured
+       on that layout, and each chain is ordered along the built tree so
+       that neighbours share a leaf.
+     - Runs R13 and R14 (tree stage and global route); run R16
+       (961 hold buffers against R12's 4,912; FF hold with sign-off's
+       extraction +2.6 ps before the ECO, which added no hold buffer)
+   * - J
+     - Macro clock pins meant to arrive 40 ps early arrived 14 ps early in
+       R12. The four north groups stayed late behind three trunk buffers,
+       an RVT gate and a BUFx4 on a 25 fF pin, and the settling step can
+       only add delay.
+     - low
+     - Stronger pin buffers, SLVT macro gates and an 80 um trunk pitch,
+       with the lead set to 34 ps at SS, the most that the 80 ps skew
+       budget allows with the extracted margin (row 1).
+     - Run R13 (tree stage); run R16 (36.8 ps ahead at
+       SS on the extracted layout, 63.1 ps of spread)
+   * - K
+     - An ECO that adds one cell rerouted every net of the routed block,
+       about an hour a try, and stopped twice on DRT-1231 at scan enable
+       pins far from any changed cell (R11).
+     - medium
+     - The ECO routes only the nets that its edits left without wire, in
+       a scratch copy with all other nets held, and copies the wires back.
+       The router's checker then runs around those nets, and the nets at
+       each spacing marker are routed again, since the router keeps no
+       corner spacing to held wires.
+     - Run R15 (one hold buffer routed in 1 min 44 s, DRC, routing and
+       LVS clean); run R16 (16 nets routed in 228 s, three corner spacing
+       markers at sign-off); runs R17 and R18 (three routes, no marker)

@@ -57,6 +57,28 @@ patches from raw database entries and compares the copied wiring shape by
 shape, and it clears the access points before removing cells, since the
 router otherwise crashes when it writes them back (run R15).
 
+The router keeps no corner spacing to the held special wires, so the ECO
+runs the router's checker around every net that it routed and routes the
+nets at each spacing marker again, at most four times. The check covers
+boxes 3 um around the changed nets' cells only. In run R17 it took three
+routes, and one net (``net13030``) met new markers after its first
+reroute.
+
+The ECO's second buffer for a net that misses slew stands at the centre
+of the loads nearer to the far pins than to the driver. In R17 that moved
+42 of 43 loads, so the step acted as a move of the driver.
+
+The layer RC of M2 to M7 in ``flow/timing.tcl`` was fitted to sign-off's
+extraction of R12's layout by least squares over 32,638 nets (run R14).
+The fitting scripts are not part of the repository, so the values can be
+checked only against the method that the record gives.
+
+The fast-corner hold session at global route routes the whole block again
+after its first repair and then repairs hold a second time, because the
+incremental route of about 2,000 buffers overflowed. The last global
+route still leaves a few overflows (43 in R16), which the detailed route
+clears.
+
 The ECO's capture-branch swap judges hold only. In the functional FF
 session it comes after the SS setup session, so a setup loss that it
 caused would be seen only by sign-off.

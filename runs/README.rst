@@ -168,3 +168,23 @@ before the clock tree.
      - 0 (router), 0 judged by the deck
      - as R12 and one ``HB4xp67``
      - DRT-1231 came from rerouting the whole block; the ECO now routes its changed nets alone, 2 nets in 1 min 44 s
+   * - `R16 <R16_release_pass.rst>`_
+     - ``bdb7a45``
+     - GDS, ECO, whole sign-off, from an empty build folder in one ``make signoff``
+     - +4.1 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43
+     - 3 (sign-off's router check, after the ECO route), 0 judged by the deck
+     - 7,716 (cells)
+     - 961 hold buffers against 4,912; SIGNOFF FAIL on one select net's slew and three corner spacing markers left by the ECO
+   * - `R17 <R17_eco_mended.rst>`_
+     - ``671dff6``, on R16's build
+     - ECO again and whole sign-off, stopped after the routing check
+     - +4.0 (SS, extracted, ``setup.rpt``)
+     - 0
+     - +3.2 (FF, functional, ``hold.rpt``)
+     - as R16
+     - 0 (sign-off's router check and the deck)
+     - as R16 and a split buffer
+     - corner spacing mended by routing the nets at each marker again (three routes); 4 slew pins left on one scan link net
