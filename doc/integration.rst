@@ -2,21 +2,25 @@ Chip integration
 ================
 
 Bantayan-U3A (``u3a``) is delivered as a hard block of 177.12 by 112.32 um
-in ASAP7, and the figures in this reference come from run R16, one ``make
-signoff`` on a clean checkout of commit ``bdb7a45`` (documents and the
-idle-power script at ``15f2654``), on its layout after the ECO
-(``10_eco``). The block is one flat level of standard cells with 16
+in ASAP7. The block is one flat level of standard cells with 16
 register-file macros, routed on M1 to M7, and it takes one functional
 clock (``clk_tp``), three asynchronous resets, a divider sync input and a
 scan port. The level above places the block, feeds VDD and VSS to its M7
 straps, routes to the pins on three edges and times the ports against the
 block's models and constraints.
 
-R16's sign-off run ended SIGNOFF FAIL on two checks, so the block is not
-signed off. The router's checker finds three corner-spacing markers on M3,
-and 32 to 39 pins, depending on the corner, exceed the slew limit of
-320 ps (374 ps at worst, at FF). A section that uses another source names
-it. Positions are in um from the lower left corner of the die.
+The figures in this reference come from run R16, one ``make signoff`` on
+a clean checkout of commit ``bdb7a45`` (documents and the idle-power script
+at ``15f2654``), on its layout after the ECO (``10_eco``). Release 1.0 is
+the layout of run R18, which kept R16's stages to ``9_final`` and redid
+the ECO at commit ``caef698``. The two layouts differ only in the nets that
+the ECO changed. Both ECOs split the same two clock leaves and touched no
+port, so the pins, straps and clock network are the same. R18's ECO took
+two more drivers to SLVT and split one select net where R16's had
+buffered it by repair_design. The figures below were not read again from
+R18. R18's whole sign-off run ended SIGNOFF PASS. A section that uses another
+source names it. Positions are in um from the lower left corner of the
+die.
 
 Outline
 -------

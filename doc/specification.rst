@@ -23,6 +23,9 @@ boundaries in the Units and internal interfaces chapter.
    datapath
    retry_model
    design_review
+   integration
+   limitations
+   release_1.0
 
 Units
 -----

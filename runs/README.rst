@@ -188,3 +188,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - as R16 and a split buffer
      - corner spacing mended by routing the nets at each marker again (three routes); 4 slew pins left on one scan link net
+   * - `R18 <R18_release.rst>`_
+     - ``caef698``, on R16's build
+     - ECO again and whole sign-off
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - as R16
+     - 0 (sign-off's router check and the deck)
+     - 7,716 (cells)
+     - SIGNOFF PASS, 29 checks; every own check passes; release 1.0

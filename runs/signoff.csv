@@ -6,16 +6,16 @@ u3a,bench_idle_start_ns,1716.7
 u3a,bench_lgood_latency_cycles,3
 u3a,bench_workload_end_ns,10286.6
 u3a,bench_workload_start_ns,1752.2
-u3a,cell_area_um2,8088.36
+u3a,cell_area_um2,7715.79
 u3a,core_area_um2,18662.4
 u3a,die_area_um2,19894.1
 u3a,excepted_endpoints,228
 u3a,exceptions,8
-u3a,hold_slack_ns,0.003619
+u3a,hold_slack_ns,0.00317
 u3a,max_delays_ns,10.8889
 u3a,period_ns,0.888889
-u3a,power_mw,66.0845
-u3a,setup_slack_ns,0.015815
-u3a,synth_cells,44046
-u3a,timed_endpoints,39529
-u3a,wire_length_um,394774
+u3a,power_mw,66.0047
+u3a,setup_slack_ns,0.004035
+u3a,synth_cells,44209
+u3a,timed_endpoints,39553
+u3a,wire_length_um,390716

@@ -1,0 +1,80 @@
+Release 1.0
+===========
+
+Release 1.0 of Bantayan-U3A is the routed block ``10_eco`` of run R18.
+Its stages up to ``9_final`` were made by run R16, one ``make signoff``
+from an empty build folder on a clean checkout of commit ``bdb7a45``. The
+ECO and the whole sign-off run were then made again in the same build
+folder at commit ``caef698``, which changes only the ECO scripts, their
+recipe and documents (runs R17 and R18). Its whole sign-off run ended SIGNOFF PASS at ``u3a`` with 29 checks
+passed, and every own check passed.
+
+Contents
+--------
+
+The release holds the RTL of every unit, with the CRC package and the
+mended counter 20, the testbench and its reference model, the constraints
+of both modes, the flow from synthesis to the ECO, the sign-off
+configuration and the documents. ``make signoff`` builds from it the
+routed database and GDS of ``10_eco`` and the hand-off views (GDS, abstract
+LEF, Liberty at SS, TT and FF for late and early analysis, the netlist,
+SPEF at each corner, the SDC of each mode, the context constraints for the
+level above and the clock insertion report). Chip integration is described
+in the document Chip integration. No database, GDS, netlist or SPEF is
+committed.
+
+Measured figures
+----------------
+
+The figures of run R18 against the specification's targets stand in the
+README's table of targets. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R18
+   * - Setup at SS, extracted
+     - at least 0
+     - +4.0 ps
+   * - Hold at FF, both modes
+     - at least 0
+     - +3.2 ps
+   * - Skew at crossing registers and macro pins
+     - 80 ps
+     - 63.1 ps at SS
+   * - Insertion delay at SS
+     - 350 ps (CLK_TP), 420 ps (CLK_PB, CLK_LL)
+     - 304.9, 313.0 and 306.1 ps
+   * - Idle power against the workload
+     - 15%
+     - 7.8%
+   * - Static IR drop
+     - 2%
+     - 1.24%
+   * - SLVT share
+     - 32%
+     - 3.4%
+   * - Hub throughput, each direction
+     - 35.5 Gbps
+     - 36.00 Gbps
+   * - LGOOD latency
+     - 5 CLK_LL cycles
+     - 3
+   * - Cells as placed
+     - about 50,000
+     - 47,856
+
+Open and estimated
+------------------
+
+``signoff run signoff/u3a.toml --release`` has not been run on this
+layout, and the layout was not made by one ``make signoff`` from an empty
+build folder at a single commit. Both are needed before release 1.0 is
+handed off as released rather than signed off.
+
+The register files have a typical-only model, so their power, the IR drop
+and the idle-power share rest on estimates (Chip integration, section
+Register-file model). Known weaknesses that fail no check are listed in
+the document Known limitations.

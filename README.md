@@ -9,115 +9,81 @@ direction, an LTSSM emulation with U1 and U2, and 48 configuration
 registers. CLK_PB, the on-block divide-by-2, runs the buffers and CRCs. It
 is one flat block of about 44,000 logic cells and 16 register-file macros.
 
-![Routed block after the ECO, run R12](runs/R12_final.png)
+![Routed block after the ECO, run R18](runs/R18_final.png)
 
-The specification starts at [doc/specification.rst](doc/specification.rst);
-the ports and registers are in [doc/interface.rst](doc/interface.rst).
+The specification starts at [doc/specification.rst](doc/specification.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst), and
+chip integration is described in [doc/integration.rst](doc/integration.rst).
+Release 1.0 is described in [doc/release_1.0.rst](doc/release_1.0.rst).
 
 ## Targets and results
 
-Figures name the run in [runs/](runs/README.rst) and the commit that made
-them. Sign-off figures come from the whole sign-off run on the ECO's
-layout, `10_eco`, made by one `make signoff SIGNOFF_FLAGS=--record` in an
-empty build folder on a clean checkout of `4bd4a81` (run R12, 3 h 02 min,
-recorded in `runs/signoff.csv`), on the RTL of `6f0d4cc`. Later commits
-change this README, `runs/`, the design review table, the text of a
-pending row and, in `28ba322`, two ECO helpers; the ECO of `28ba322`, run
-again on R12's `9_final`, wrote the same reports, netlist and DEF byte
-for byte, and the own checks passed on it again. `59247ad` changes only
-the ECO's routing of nets without wire, which R12's ECO did not need.
+Figures name the run in [runs/](runs/README.rst) and its commit. Sign-off
+figures come from the whole sign-off run on the ECO's layout, `10_eco`, of
+run R18. Its stages up to `9_final` were made by run R16, one `make
+signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean
+checkout of `bdb7a45`. The checkout was then fast-forwarded to `caef698`,
+which changes only the ECO scripts, their recipe and documents, and `make
+signoff SIGNOFF_FLAGS=--record` was called again in the same folder (runs
+R17 and R18). It kept every stage to `9_final` and redid the ECO and the
+whole sign-off run. `runs/signoff.csv` was recorded by R18. Later commits
+change documents only.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R12 |
-| Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R12 |
-| LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, R12 |
-| Setup, SS corner, extracted | slack at least 0 | +15.8 ps (functional, `tp_rx.rd_ptr[1]` to `quiet_ll`); TT +238.9, FF +317.6 | sign-off, R12 |
-| Hold, FF corner, extracted | slack at least 0 | functional +4.2 ps (`encap.prev_chunk[53]` to `encap.prev_chunk[26]`, a chain link); shift mode +3.6 ps (`scan_in[3]` to `encap.fifo_rows[3][116]`); SS +38.0 / +33.8, TT +18.2 / +17.9 (functional / shift) | sign-off, R12 |
-| Skew at crossing registers and macro pins | at most 80 ps | 53.6 / 54.1 / 58.9 ps at SS / TT / FF | `make check-clocks`, R12 |
-| Skew within each domain | at most 80 ps | at most 46.3 ps (CLK_PB, SS) | `make check-clocks`, R12 |
-| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 302.1 / 310.3 / 303.6 ps (TP / PB / LL) at SS | `make check-clocks`, R12 |
-| Clock pin slew at TT | at most 60 ps | 29.7 ps at worst, 0 of 9,208 pins over | sign-off, R12 |
-| Idle power against the workload | at most 15% | 5.0% (3.98 against 79.7 mW, TT) | `make idle-power`, R12 |
-| SLVT share | at most 32% of cells | 3.1% (1,622 of 51,627) | `make check-slvt`, R12 |
-| Starting utilization | 54% | 53.4% at the floorplan, 60.5% routed | `make check-utilization`, R12 |
-| Static IR drop | at most 2% per rail | 1.24% on VDD, 0.99% on VSS | sign-off, R12 |
-| DRC, LVS | clean | DRC clean (deck, 258 rules, on 44 of 216 windows), LVS trace clean | sign-off, R12 |
-| Cells as placed | about 50,000 | 44,046 synthesized at `BUFFER_LANES` = 16; 51,627 routed with clock tree and repair buffers | sign-off `size`, R12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 (open) | R04, R12 |
-| RTL coverage | 90% of lines and of branches | 96.3% of lines, 96.1% of branches | sign-off `coverage`, R12 |
+| Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R18, `caef698` |
+| Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R18, `caef698` |
+| LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, R18, `caef698` |
+| Setup, SS corner, extracted | slack at least 0 | +4.0 ps (functional, `buffer_flush` to `up_header_buffer.empty`); TT +264.5, FF +330.8 | sign-off, R18, `caef698` |
+| Hold, FF corner, extracted | slack at least 0 | functional +3.2 ps (`up_header_buffer.wr_data_q[60]` to `up_header_buffer.column[1].memory.memory/wdata_in[14]`); shift mode +3.2 ps; SS +35.0 / +35.0, TT +16.0 / +16.0 (functional / shift) | sign-off, R18, `caef698` |
+| Skew at crossing registers and macro pins | at most 80 ps | 63.1 / 53.0 / 52.1 ps at SS / TT / FF | `make check-clocks`, R18, `caef698` |
+| Skew within each domain | at most 80 ps | at most 53.1 ps (CLK_PB, SS) | `make check-clocks`, R18, `caef698` |
+| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 304.9 / 313.0 / 306.1 ps (TP / PB / LL) at SS | `make check-clocks`, R18, `caef698` |
+| Clock pin slew at TT | at most 60 ps | 51.8 ps at worst | sign-off, R18, `caef698` |
+| Idle power against the workload | at most 15% | 7.8% (3.944 against 50.664 mW, TT) | `make idle-power`, R18, `caef698` |
+| SLVT share | at most 32% of cells | 3.4% (1,636 of 47,856) | `make check-slvt`, R18, `caef698` |
+| Starting utilization | 54% | 53.5% at the floorplan, 58.5% routed | `make check-utilization`, R18, `caef698` |
+| Static IR drop | at most 2% per rail | 1.24% at worst | sign-off, R18, `caef698` |
+| DRC, LVS | clean | DRC clean (deck, 258 rules), LVS trace clean | sign-off, R18, `caef698` |
+| Cells as placed | about 50,000 | 44,209 synthesized at `BUFFER_LANES` = 16 (41,460 logic cells); 47,856 placed and routed with clock trees and repair buffers | sign-off `size`, R18, `caef698` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, R18, `caef698` |
+| RTL coverage | 90% of lines and of branches | 96.3% of lines, 96.2% of branches | sign-off `coverage`, R18, `caef698` |
 
 ## Status
 
-RTL freeze: the RTL was frozen at `b23449b`. One change came after
-freeze, `6f0d4cc` (the constant 16-lane term of `encap.token1_complete`
-moved to the row-FIFO write advance, beside the synthesis change that
-maps register arrays and case tables to flops), with the `rtl` report of
-runs R08 and R09 as its reason. From here an RTL change needs a reason
-from a report, a review or a failing test. The die outline is fixed at
-177.12 by 112.32 um (core 172.80 by 108.00 um), from the 54% starting
-utilization and the 1.6 to 1 aspect.
+RTL freeze: the RTL was frozen at `b23449b`. Three changes came after
+freeze, each with its reason: `6f0d4cc` (the `rtl` report of runs R08 and
+R09), and `3d7960c` and `784f60b`, which mend two weaknesses of the
+earlier list (counter 20 undercounted a burst of four or more malformed
+one-word packets in one CLK_LL cycle, and the CRC logic was written
+separately in four units). The die outline is fixed at 177.12 by 112.32
+um, with the 1.6 to 1 aspect on the core of 172.80 by 108.00 um.
+
+The whole sign-off run of R18 on `10_eco` ended SIGNOFF PASS at `u3a`,
+with every own check passing (clocks at SS, TT and FF, SLVT, utilization,
+scan shift, four-state, idle power and the model check). `signoff/pending`
+is empty. Release 1.0 is that layout ([doc/release_1.0.rst](doc/release_1.0.rst)).
 
 Closed: the specification and review table, the two Murphi models of the
 header retry protocol (`make model`), the RTL of every unit, the
-self-checking testbench (all twelve runs pass on the RTL and on both
-netlists, 96.3% line and 96.1% branch coverage on the RTL of `6f0d4cc`, in CI), the constraints of
-both modes, and the flow to GDS, the scripted ECO and the whole sign-off
-run, which R12 ran from an empty build folder in one call of
-`make signoff` (below).
-Setup and hold are met in both modes at SS, TT and FF with extracted
-parasitics; the final netlist matches the RTL (`rtl`), and clock slew,
-slew, capacitance, IR drop, DRC, LVS, routing, parasitics, equivalence
-with the synthesized netlist, crossings and gate-level simulation pass.
-The last hold miss, -1.0 ps in shift mode at FF at `scan_in[3]` (R10),
-is met without a route: the ECO takes the capturing register's clock
-gate to its faster threshold twins (RVT to LVT to SLVT, same footprint
-and pins), +3.6 ps in R12. The three clock trees meet at a common
-latency near 285 ps at SS with at most 58.9 ps of spread across crossing
-registers and macro pins. The own checks pass on the ECO's layout, and
-sign-off's `faults` check plants a bad input for each.
+self-checking testbench (twelve runs, on the RTL and on both netlists,
+with the exit timing of U1 and U2 checked at every exit), the constraints
+of both modes, the flow to GDS with its hold repair on global-route
+parasitics, the scripted ECO with its route of the changed nets alone,
+and the hand-off views with the context constraints for the level above
+and the model check. The mutation check reads 26 of 30 (19 of 20 in
+control). The hold buffers fell from 4,912 (R12) to 961 (R16): scan links
+now share a clock leaf, and hold is repaired on global-route parasitics
+with a 12 ps margin measured against extraction (runs R13, R14, R16).
 
-Open, each with its figure and cause in `signoff/pending` and run R12:
+Open: `signoff run signoff/u3a.toml --release` has not been run on
+release 1.0, and the release layout was not made by one `make signoff`
+from an empty build folder at a single commit: R16 made it to `9_final`
+at `bdb7a45`, and R18 redid the ECO and the whole run at `caef698` in the
+same folder.
 
-- Mutants: 25 of 30 over all modules against 26. Three attempts (R02,
-  R04, R09) leave five survivors, the same five on the RTL of `6f0d4cc`.
-  Four change no port, and the fifth delays the U2-exit LFPS by one
-  CLK_LL cycle in a rare sequence whose latency the specification does
-  not fix, so no test derived from the specification catches it.
-- The locked limits state 100,000 cells, the ceiling, where the
-  specification plans about 50,000 (`cells_limit`).
-
-Weaknesses known and not mended: the ECO's route of its changed nets
-(R13) works in one window around all of them, so edits spread over the
-block keep most cells in its scratch copy and cost up to about 20 minutes
-of pin access at 2 threads, and a net that needs more than the window's
-10 um margin fails to route; no `make signoff` has yet run with that
-route; the ECO's capture-branch swap judges hold only, and in the
-functional FF session it comes after the SS setup session, so a setup
-loss that it caused would be seen only by sign-off (in R12 that session
-swapped nothing); the repair sessions after the tree pick the port
-budgets' reference register before any wire parasitics are estimated,
-where sign-off picks it with extracted ones (on R12's `6_3_cts_hold` at FF
-in shift mode the flow reads the worst scan input hold as -20.3 ps, and
--19.6 ps when placement parasitics are estimated before the pick);
-in R12 the macro clock pins arrive
-about 14 ps before the crossing registers on average at SS (mean
-270.3 against 284.3 ps in `check_clocks.ss.rpt`), and the tree-stage hold
-repair at FF adds 4,744 hold buffers at its 20 ps margin, 4,057 of them on
-scan chain links (`6_3_cts_hold.rpt`); the tree stage of R13 (`0452d0f`)
-places the macro pins 34 ps ahead of the common latency and orders each
-chain along the tree, which left 1,289 hold buffers there, but no pass
-has routed or signed off that tree yet, and the chains' wire grew from
-19.4 to 27.8 mm;
-the CRC logic is written
-separately in four units; counter 20 can undercount a burst of four or
-more malformed one-word packets inside one CLK_LL cycle; the bench's hub
-model would count counters 24/25 wrongly across a Recovery with queued
-downstream headers (no run does that).
-
-The whole sign-off run on `10_eco` (R12) ended SIGNOFF OPEN with 28
-checks passed and one open (mutants, on its row of `signoff/pending`).
-The design is not signed off.
+Known weaknesses that fail no check are listed in
+[doc/limitations.rst](doc/limitations.rst).
 
 ## Building and testing
 
@@ -129,44 +95,39 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. The tree of `28ba322` took 1,267 s for `make ci` beside the own
-checks; a clean checkout of `beeb836` took 1,102 s for `make ci` in
-`.ci/run` with an empty HOME on an otherwise idle machine (`4bd4a81`:
-1,362 s beside the first 23 minutes of run R12).
+check. A clean checkout of `bdb7a45` took 1,210 s for `make ci` in `.ci/run`
+with an empty HOME, beside the first stages of run R16.
 
-`make signoff` builds the block to GDS (`make finish`: scan, clock trees
-and repair, global and detailed route, fill, GDS and parasitics), has
-sign-off extract the routed layout, runs the scripted ECO on it
-(`make eco`, one corner a session, each reading sign-off's parasitics,
-the constraints and the parasitics again, as sign-off does: leaf clock
-nets split where a clock pin reads over 57 ps at TT; port buffers, slew
-(an RVT driver taken to LVT first, buffers only where that is not
-enough) and shift-mode hold at SS, then at FF; setup at SS and hold at
-FF; each hold step first takes the capturing register's clock gate and
-branch buffers to their faster threshold twins, which needs no route,
-and adds hold buffers only for what is left; then routing of the nets
-that the edits left without wire, if any, in a scratch copy of the layout
-that holds every other net's wires, so that those stay as they were), and
-then runs the whole `signoff run signoff/u3a.toml` on
-the ECO's layout while the hand-off views (`make views`: abstract LEF,
-Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS in
-`build/u3a/views`) and the project's own checks run beside it. The own
-checks are `make four-state`, `make scan-shift`, `make check-clocks`
-(skew and insertion delay at SS, TT and FF), `make check-slvt`,
-`make check-utilization` and `make idle-power`; sign-off's `faults` check
-plants a bad input for each of them (`tests/cases/`) and requires it to
-fail. In R12 one call from an empty build folder took 3 h 02 min:
-synthesis to global route 27 minutes, detailed routing 1 h 23 min at 12
-threads, fill, GDS and extraction 7 minutes, the ECO 12 minutes with no
-route, and the whole sign-off run with the views and own checks 52
-minutes at 8 cores. An ECO that adds a cell adds a route of its changed
-nets alone (R13: one hold buffer, 2 nets, 1 min 44 s at 2 threads).
+`make signoff` builds the block to GDS (`make finish`: scan, clock trees,
+global route with slew, setup and hold repair, detailed route, fill, GDS
+and parasitics), has sign-off extract the routed layout, runs the scripted
+ECO on it (`make eco`: one corner a session against sign-off's
+parasitics, then a route of the nets that its edits left without wire,
+with every other net's wiring held), and then runs the whole
+`signoff run signoff/u3a.toml` on the ECO's layout. Beside it run the
+hand-off views (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF
+for late and early analysis, netlist, SPEF at each corner, the SDC of each
+mode, the context constraints for the level above and the clock insertion
+report, in `build/u3a/views`) and the project's own checks: `make
+four-state`, `make scan-shift`, `make check-clocks` (skew and insertion
+delay at SS, TT and FF), `make check-slvt`, `make check-utilization`,
+`make idle-power` and `make check-model` (the Liberty models against the
+flat block at each corner). Sign-off's `faults` check plants a bad input
+for each own check (`tests/cases/`) and requires it to fail. In R16 one call from an empty build folder took 2 h 53 min: synthesis to
+global route 26 minutes, detailed routing 1 h 13 min at 12 threads, fill,
+GDS and extraction 6 minutes, the ECO 14 minutes (16 nets routed in 228 s)
+and the whole sign-off run with the views and own checks 54 minutes at 10
+cores. R16's ECO left one net over the slew limit and three corner spacing
+markers; the mended ECO of R18 took 29 minutes, with three routes of the
+changed nets and three spacing checks, and its whole sign-off run ran 44 minutes at 14 cores (R18 in all, from the call to the verdict: 1 h 09 min)
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make model` (the Murphi models, outside CI).
 
-`make` writes into `build/`, which it creates when absent; every stage is
-redone when the content of its inputs changes.
+`make` writes into `build/`, which it creates when absent, and every stage
+is redone when the content of its inputs changes. The test inputs that the
+project writes stand in `tests/cases/`. No test file is taken from
+elsewhere, so there is no `tests/fixtures/`.
 
 ## Tools
 
