@@ -22,17 +22,12 @@ foreach net_name [split [read $list] \n] {
 }
 close $list
 
-# names as the database keeps them, brackets escaped
-proc find_net {block net_name} {
-  return [$block findNet $net_name]
-}
-
 # markers within 3 um of each changed net's cells
 set margin [expr {3 * $dbu}]
 set conflicts {}
 set index 0
 foreach net_name $changed {
-  set net [find_net $block $net_name]
+  set net [$block findNet $net_name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
   set xs {}
   set ys {}
@@ -65,7 +60,7 @@ foreach net_name $changed {
       # a marker between two nets, one of them changed
       if {[llength $nets] == 2 && [regexp -nocase spacing $type]} {
         if {[lindex $nets 0] in $changed || [lindex $nets 1] in $changed} {
-          dict set conflicts [join [lsort $nets] " and "] $type
+          dict set conflicts [lsort $nets] $type
         }
       }
     }
@@ -76,9 +71,9 @@ foreach net_name $changed {
 set report [open $build/$name.rpt w]
 set unrouted {}
 dict for {pair type} $conflicts {
-  puts $report "  $type: $pair"
-  foreach net_name [split [string map {" and " \n} $pair] \n] {
-    set net [find_net $block $net_name]
+  puts $report "  $type: [join $pair " and "]"
+  foreach net_name $pair {
+    set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       lappend unrouted $net_name
