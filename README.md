@@ -27,7 +27,9 @@ which changes only the ECO scripts, their recipe and documents, and `make
 signoff SIGNOFF_FLAGS=--record` was called again in the same folder (runs
 R17 and R18). It kept every stage to `9_final` and redid the ECO and the
 whole sign-off run. `runs/signoff.csv` was recorded by R18. Later commits
-change documents only.
+change documents and, in `6663da3`, how the ECO's spacing check keeps its
+net pairs; that check, run again on R16's first ECO route, wrote the same
+report, and no whole run has used it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
