@@ -12,13 +12,16 @@ block's models and constraints.
 The figures in this reference come from run R16, one ``make signoff`` on
 a clean checkout of commit ``bdb7a45`` (documents and the idle-power script
 at ``15f2654``), on its layout after the ECO (``10_eco``). Release 1.0 is
-the layout of run R18, which kept R16's stages to ``9_final`` and redid
-the ECO at commit ``caef698``. The two layouts differ only in the nets that
-the ECO changed. Both ECOs split the same two clock leaves and touched no
-port, so the pins, straps and clock network are the same. R18's ECO took
+the layout of run R19, one ``make signoff`` from an empty build folder on
+a clean checkout of commit ``3504851``. Its ``10_eco`` database is equal,
+byte for byte, to that of run R18, which kept R16's stages to ``9_final``
+and redid the ECO at commit ``caef698``; its stages to ``9_final`` are
+equal to R16's. R16's and R19's layouts differ only in the nets that the
+ECO changed. Both ECOs split the same two clock leaves and touched no
+port, so the pins, straps and clock network are the same. R19's ECO took
 two more drivers to SLVT and split one select net where R16's had
 buffered it by repair_design. The figures below were not read again from
-R18. R18's whole sign-off run ended SIGNOFF PASS. A section that uses another
+R19. R19's whole sign-off run ended SIGNOFF PASS. A section that uses another
 source names it. Positions are in um from the lower left corner of the
 die.
 

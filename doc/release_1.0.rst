@@ -1,13 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 of Bantayan-U3A is the routed block ``10_eco`` of run R18.
-Its stages up to ``9_final`` were made by run R16, one ``make signoff``
-from an empty build folder on a clean checkout of commit ``bdb7a45``. The
-ECO and the whole sign-off run were then made again in the same build
-folder at commit ``caef698``, which changes only the ECO scripts, their
-recipe and documents (runs R17 and R18). Its whole sign-off run ended SIGNOFF PASS at ``u3a`` with 29 checks
-passed, and every own check passed.
+Release 1.0 of Bantayan-U3A is commit ``3504851`` with the routed block
+``10_eco`` of run R19: one ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder on a clean checkout of that commit, through synthesis,
+the layout, sign-off's extraction, the scripted ECO and the whole sign-off
+run. It ended SIGNOFF PASS at ``u3a`` with 29 checks passed, and every own
+check passed. Run R20 then ran ``signoff run signoff/u3a.toml --release``
+on R19's build at the same commit, with the views built and the own
+checks run again: SIGNOFF PASS with 30 checks passed, the record check
+among them. R19's databases are equal to those of runs R16 (to
+``9_final``) and R18 (``10_eco``), which were made at earlier commits in
+one build folder. The commits after ``3504851`` change only documents and
+run records.
 
 Contents
 --------
@@ -26,7 +31,7 @@ committed.
 Measured figures
 ----------------
 
-The figures of run R18 against the specification's targets stand in the
+The figures of run R19 against the specification's targets stand in the
 README's table of targets. In short:
 
 .. list-table::
@@ -34,7 +39,7 @@ README's table of targets. In short:
 
    * - Target
      - Limit
-     - R18
+     - R19
    * - Setup at SS, extracted
      - at least 0
      - +4.0 ps
@@ -69,10 +74,7 @@ README's table of targets. In short:
 Open and estimated
 ------------------
 
-``signoff run signoff/u3a.toml --release`` has not been run on this
-layout, and the layout was not made by one ``make signoff`` from an empty
-build folder at a single commit. Both are needed before release 1.0 is
-handed off as released rather than signed off.
+Nothing is open against the targets or the release bars.
 
 The register files have a typical-only model, so their power, the IR drop
 and the idle-power share rest on estimates (Chip integration, section

@@ -64,3 +64,7 @@ Not run: ``signoff run --release``. The layout was not made by one call
 from an empty build folder at one commit: the stages to ``9_final`` are
 R16's at ``bdb7a45``, and the ECO and whole run are this run's at
 ``caef698``.
+
+Both were done afterwards: run R19 made the same layout by one call from
+an empty build folder at ``3504851``, and run R20 ran the release bars on
+it.

@@ -197,4 +197,24 @@ before the clock tree.
      - as R16
      - 0 (sign-off's router check and the deck)
      - 7,716 (cells)
-     - SIGNOFF PASS, 29 checks; every own check passes; release 1.0
+     - SIGNOFF PASS, 29 checks; every own check passes; the layout of release 1.0, made again from an empty folder by R19
+   * - `R19 <R19_one_call.rst>`_
+     - ``3504851``
+     - GDS, ECO, whole sign-off, from an empty build folder in one ``make signoff``
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43
+     - 0 (sign-off's router check and the deck)
+     - 7,716 (cells)
+     - SIGNOFF PASS, 29 checks, every own check passes; databases equal to R16's and R18's; the release layout
+   * - `R20 <R20_release_bars.rst>`_
+     - ``3504851``, on R19's build
+     - whole sign-off with ``--release``, views and own checks
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - as R19
+     - 0 (sign-off's router check and the deck)
+     - 7,716 (cells)
+     - SIGNOFF PASS, 30 checks with the record; release 1.0

@@ -9,7 +9,7 @@ direction, an LTSSM emulation with U1 and U2, and 48 configuration
 registers. CLK_PB, the on-block divide-by-2, runs the buffers and CRCs. It
 is one flat block of about 44,000 logic cells and 16 register-file macros.
 
-![Routed block after the ECO, run R18](runs/R18_final.png)
+![Routed block after the ECO, runs R18 and R19 (the same layout)](runs/R18_final.png)
 
 The specification starts at [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and
@@ -18,38 +18,34 @@ Release 1.0 is described in [doc/release_1.0.rst](doc/release_1.0.rst).
 
 ## Targets and results
 
-Figures name the run in [runs/](runs/README.rst) and its commit. Sign-off
-figures come from the whole sign-off run on the ECO's layout, `10_eco`, of
-run R18. Its stages up to `9_final` were made by run R16, one `make
-signoff SIGNOFF_FLAGS=--record` from an empty build folder on a clean
-checkout of `bdb7a45`. The checkout was then fast-forwarded to `caef698`,
-which changes only the ECO scripts, their recipe and documents, and `make
-signoff SIGNOFF_FLAGS=--record` was called again in the same folder (runs
-R17 and R18). It kept every stage to `9_final` and redid the ECO and the
-whole sign-off run. `runs/signoff.csv` was recorded by R18. Later commits
-change documents and, in `6663da3`, how the ECO's spacing check keeps its
-net pairs; that check, run again on R16's first ECO route, wrote the same
-report, and no whole run has used it.
+Figures name the run in [runs/](runs/README.rst) and its commit. They
+come from run R19: one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder on a clean checkout of `3504851`, through GDS, sign-off's
+extraction, the scripted ECO and the whole sign-off run on the ECO's
+layout, `10_eco`. `runs/signoff.csv` was recorded by R19. Its layout is
+equal, database for database, to that of run R18, so R19's figures are
+R18's to the last digit. Run R20 then ran `signoff run signoff/u3a.toml
+--release` on R19's build at the same commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R18, `caef698` |
-| Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R18, `caef698` |
-| LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, R18, `caef698` |
-| Setup, SS corner, extracted | slack at least 0 | +4.0 ps (functional, `buffer_flush` to `up_header_buffer.empty`); TT +264.5, FF +330.8 | sign-off, R18, `caef698` |
-| Hold, FF corner, extracted | slack at least 0 | functional +3.2 ps (`up_header_buffer.wr_data_q[60]` to `up_header_buffer.column[1].memory.memory/wdata_in[14]`); shift mode +3.2 ps; SS +35.0 / +35.0, TT +16.0 / +16.0 (functional / shift) | sign-off, R18, `caef698` |
-| Skew at crossing registers and macro pins | at most 80 ps | 63.1 / 53.0 / 52.1 ps at SS / TT / FF | `make check-clocks`, R18, `caef698` |
-| Skew within each domain | at most 80 ps | at most 53.1 ps (CLK_PB, SS) | `make check-clocks`, R18, `caef698` |
-| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 304.9 / 313.0 / 306.1 ps (TP / PB / LL) at SS | `make check-clocks`, R18, `caef698` |
-| Clock pin slew at TT | at most 60 ps | 51.8 ps at worst | sign-off, R18, `caef698` |
-| Idle power against the workload | at most 15% | 7.8% (3.944 against 50.664 mW, TT) | `make idle-power`, R18, `caef698` |
-| SLVT share | at most 32% of cells | 3.4% (1,636 of 47,856) | `make check-slvt`, R18, `caef698` |
-| Starting utilization | 54% | 53.5% at the floorplan, 58.5% routed | `make check-utilization`, R18, `caef698` |
-| Static IR drop | at most 2% per rail | 1.24% at worst | sign-off, R18, `caef698` |
-| DRC, LVS | clean | DRC clean (deck, 258 rules), LVS trace clean | sign-off, R18, `caef698` |
-| Cells as placed | about 50,000 | 44,209 synthesized at `BUFFER_LANES` = 16 (41,460 logic cells); 47,856 placed and routed with clock trees and repair buffers | sign-off `size`, R18, `caef698` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, R18, `caef698` |
-| RTL coverage | 90% of lines and of branches | 96.3% of lines, 96.2% of branches | sign-off `coverage`, R18, `caef698` |
+| Downstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R19, `3504851` |
+| Upstream hub throughput | at least 35.5 Gbps | 36.00 Gbps | bench `test=workload`, R19, `3504851` |
+| LGOOD latency | at most 5 CLK_LL cycles | 3 | bench `test=workload`, R19, `3504851` |
+| Setup, SS corner, extracted | slack at least 0 | +4.0 ps (functional, `buffer_flush` to `up_header_buffer.empty`); TT +264.5, FF +330.8 | sign-off, R19, `3504851` |
+| Hold, FF corner, extracted | slack at least 0 | functional +3.2 ps (`up_header_buffer.wr_data_q[60]` to `up_header_buffer.column[1].memory.memory/wdata_in[14]`); shift mode +3.2 ps; SS +35.0 / +35.0, TT +16.0 / +16.0 (functional / shift) | sign-off, R19, `3504851` |
+| Skew at crossing registers and macro pins | at most 80 ps | 63.1 / 53.0 / 52.1 ps at SS / TT / FF | `make check-clocks`, R19, `3504851` |
+| Skew within each domain | at most 80 ps | at most 53.1 ps (CLK_PB, SS) | `make check-clocks`, R19, `3504851` |
+| Insertion delay | CLK_TP 350 ps, CLK_PB and CLK_LL 420 ps | at most 304.9 / 313.0 / 306.1 ps (TP / PB / LL) at SS | `make check-clocks`, R19, `3504851` |
+| Clock pin slew at TT | at most 60 ps | 51.8 ps at worst | sign-off, R19, `3504851` |
+| Idle power against the workload | at most 15% | 7.8% (3.944 against 50.664 mW, TT) | `make idle-power`, R19, `3504851` |
+| SLVT share | at most 32% of cells | 3.4% (1,636 of 47,856) | `make check-slvt`, R19, `3504851` |
+| Starting utilization | 54% | 53.5% at the floorplan, 58.5% routed | `make check-utilization`, R19, `3504851` |
+| Static IR drop | at most 2% per rail | 1.24% at worst | sign-off, R19, `3504851` |
+| DRC, LVS | clean | DRC clean (deck, 258 rules), LVS trace clean | sign-off, R19, `3504851` |
+| Cells as placed | about 50,000 | 44,209 synthesized at `BUFFER_LANES` = 16 (41,460 logic cells); 47,856 placed and routed with clock trees and repair buffers | sign-off `size`, R19, `3504851` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off `mutants`, R19, `3504851` |
+| RTL coverage | 90% of lines and of branches | 96.3% of lines, 96.2% of branches | sign-off `coverage`, R19, `3504851` |
 
 ## Status
 
@@ -61,10 +57,15 @@ one-word packets in one CLK_LL cycle, and the CRC logic was written
 separately in four units). The die outline is fixed at 177.12 by 112.32
 um, with the 1.6 to 1 aspect on the core of 172.80 by 108.00 um.
 
-The whole sign-off run of R18 on `10_eco` ended SIGNOFF PASS at `u3a`,
+Run R19, one `make signoff` from an empty build folder on a clean
+checkout of `3504851`, ended SIGNOFF PASS at `u3a` (29 checks passed),
 with every own check passing (clocks at SS, TT and FF, SLVT, utilization,
 scan shift, four-state, idle power and the model check). `signoff/pending`
-is empty. Release 1.0 is that layout ([doc/release_1.0.rst](doc/release_1.0.rst)).
+is empty. Run R20 ran `signoff run signoff/u3a.toml --release` on R19's
+build at the same commit: SIGNOFF PASS (30 checks, the record among
+them), with the views built and every own check passing again. Release
+1.0 is that commit and layout
+([doc/release_1.0.rst](doc/release_1.0.rst)).
 
 Closed: the specification and review table, the two Murphi models of the
 header retry protocol (`make model`), the RTL of every unit, the
@@ -78,11 +79,11 @@ control). The hold buffers fell from 4,912 (R12) to 961 (R16): scan links
 now share a clock leaf, and hold is repaired on global-route parasitics
 with a 12 ps margin measured against extraction (runs R13, R14, R16).
 
-Open: `signoff run signoff/u3a.toml --release` has not been run on
-release 1.0, and the release layout was not made by one `make signoff`
-from an empty build folder at a single commit: R16 made it to `9_final`
-at `bdb7a45`, and R18 redid the ECO and the whole run at `caef698` in the
-same folder.
+Open: nothing against the targets or the release bars. The register
+files have a typical-only model, so their power, the IR drop and the
+idle-power share rest on estimates, and the figures of the integration
+notes were read from run R16, whose layout differs from R19's only in
+the nets that the ECO changed.
 
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
@@ -97,8 +98,8 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. A clean checkout of `bdb7a45` took 1,210 s for `make ci` in `.ci/run`
-with an empty HOME, beside the first stages of run R16.
+check. `.ci/run` on a clean clone of `3504851` with an empty HOME passed in
+1,020 s.
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees,
 global route with slew, setup and hold repair, detailed route, fill, GDS
@@ -115,13 +116,12 @@ four-state`, `make scan-shift`, `make check-clocks` (skew and insertion
 delay at SS, TT and FF), `make check-slvt`, `make check-utilization`,
 `make idle-power` and `make check-model` (the Liberty models against the
 flat block at each corner). Sign-off's `faults` check plants a bad input
-for each own check (`tests/cases/`) and requires it to fail. In R16 one call from an empty build folder took 2 h 53 min: synthesis to
-global route 26 minutes, detailed routing 1 h 13 min at 12 threads, fill,
-GDS and extraction 6 minutes, the ECO 14 minutes (16 nets routed in 228 s)
-and the whole sign-off run with the views and own checks 54 minutes at 10
-cores. R16's ECO left one net over the slew limit and three corner spacing
-markers; the mended ECO of R18 took 29 minutes, with three routes of the
-changed nets and three spacing checks, and its whole sign-off run ran 44 minutes at 14 cores (R18 in all, from the call to the verdict: 1 h 09 min)
+for each own check (`tests/cases/`) and requires it to fail. In R19 one call from an empty build folder took 2 h 17 min, with
+nothing else on the machine: synthesis to global route 21 minutes,
+detailed routing 57 minutes at 12 threads, fill, GDS and sign-off's
+extraction 5 minutes, the ECO 20 minutes (three routes of the changed
+nets and three spacing checks) and the whole sign-off run with the views
+and own checks 33 minutes at 14 cores (`SIGNOFF_CORES=14`).
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make model` (the Murphi models, outside CI).
