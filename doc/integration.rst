@@ -9,21 +9,17 @@ scan port. The level above places the block, feeds VDD and VSS to its M7
 straps, routes to the pins on three edges and times the ports against the
 block's models and constraints.
 
-The figures in this reference come from run R16, one ``make signoff`` on
-a clean checkout of commit ``bdb7a45`` (documents and the idle-power script
-at ``15f2654``), on its layout after the ECO (``10_eco``). Release 1.0 is
-the layout of run R19, one ``make signoff`` from an empty build folder on
-a clean checkout of commit ``3504851``. Its ``10_eco`` database is equal,
-byte for byte, to that of run R18, which kept R16's stages to ``9_final``
-and redid the ECO at commit ``caef698``; its stages to ``9_final`` are
-equal to R16's. R16's and R19's layouts differ only in the nets that the
-ECO changed. Both ECOs split the same two clock leaves and touched no
-port, so the pins, straps and clock network are the same. R19's ECO took
-two more drivers to SLVT and split one select net where R16's had
-buffered it by repair_design. The figures below were not read again from
-R19. R19's whole sign-off run ended SIGNOFF PASS. A section that uses another
-source names it. Positions are in um from the lower left corner of the
-die.
+The figures in this reference come from run R19, the layout of release
+1.0: one ``make signoff`` from an empty build folder on a clean checkout
+of commit ``3504851``, on its layout after the ECO (``10_eco``). Pin
+positions, straps and scan chains were read from run R16, one ``make
+signoff`` on a clean checkout of commit ``bdb7a45``. R19's databases up to
+``9_final`` are equal, byte for byte, to R16's, and its ECO touched no
+port or strap and kept the order of every scan chain, so these figures
+hold for R19; the tables that use them say R16. R19's ``10_eco`` is equal
+to that of run R18, which redid R16's ECO at commit ``caef698``. R19's
+whole sign-off run ended SIGNOFF PASS. A section that uses another source
+names it. Positions are in um from the lower left corner of the die.
 
 Outline
 -------
@@ -258,7 +254,7 @@ the flat block's at the same corner. A model slack must lie within 5 ps
 above the flat slack, and no more than 5 ps below the flat slack without
 pessimism removal, which the model cannot carry.
 
-.. list-table:: Model slack less flat slack, R16 (ps)
+.. list-table:: Model slack less flat slack, R19 (the same as R16) (ps)
    :header-rows: 1
 
    * - Interface
@@ -286,7 +282,7 @@ All three corners pass. The hub and sideband models read 10.6 to 27.1 ps
 below the flat block, within the allowance for the flat analysis's
 pessimism removal.
 
-.. list-table:: Latency of ``clk_tp`` at the port registers, R16 (ps)
+.. list-table:: Latency of ``clk_tp`` at the port registers, R19 (ps)
    :header-rows: 1
 
    * - Interface
@@ -296,9 +292,9 @@ pessimism removal.
      - FF mean
    * - Transport
      - 143
-     - 273.5 / 278.9 / 286.7
+     - 273.5 / 279.0 / 286.7
      - 215.4
-     - 183.1
+     - 183.2
    * - Hub
      - 440
      - 260.3 / 270.4 / 291.0
@@ -313,7 +309,7 @@ pessimism removal.
      - 1
      - 287.4
      - 224.4
-     - 192.8
+     - 192.9
 
 The models describe the functional mode alone. The scan chain ports have
 no arc, and shift mode is timed only in the flat block.
@@ -356,7 +352,7 @@ side of the level above runs its own divide-by-4 of the same CLK_TP, and
 CLK_TP cycle in the cycle before a hub CLK_LL rising edge. The hub ports
 are then timed as CLK_LL paths on both sides.
 
-The trees of all three clocks are built to one latency. In R16 the mean
+The trees of all three clocks are built to one latency. In R19 (as in R16) the mean
 arrival at the registers is 290.8, 288.3 and 287.0 ps (CLK_TP, CLK_PB,
 CLK_LL) at SS, 220.9, 221.9 and 219.1 ps at TT, and 184.9, 188.0 and
 184.6 ps at FF. The port budgets count from this mean arrival, so the
@@ -462,7 +458,7 @@ returned. The link-state engine starts in Rx.Detect after a CLK_LL reset,
 so headers flow to the hub once the link has reached U0. The bench runs
 each reset alone in mid-traffic (``reset_tp``, ``reset_pb`` and
 ``reset_ll``) and the divider sync cases (``div_sync``), and all four pass
-on the RTL and on both netlists of R16.
+on the RTL and on both netlists of R16 and of R19.
 
 Scan
 ----
@@ -529,7 +525,7 @@ run to run, and the clock tree stage orders each chain again
 
 A full load of the longest chain takes 659 SCAN_CLK cycles. ``make
 scan-shift`` shifts 64 bits through every chain of the final netlist and
-compares them (R16: 16 chains, 723 cycles, pass).
+compares them (R19: 16 chains, 723 cycles, pass).
 
 Power and IR drop
 -----------------
@@ -542,11 +538,11 @@ Sign-off measures the drop with ideal supplies at the 16 M7 straps of each
 net, at 0.7 V, with the power of every instance over its own run of the
 sustained workload at TT. Each register file takes the power that its
 typical Liberty gives over the workload, with the specification's assumed
-power added on top. R16 reads 66.0 mW in all. Of this the register files
+power added on top. R19 reads 66.0 mW in all. Of this the register files
 take 54.4 mW, which is 2.40 mW each from the Liberty plus the assumed
 power, so 3.90 mW for each 128x64 and 2.90 mW for each 32x46 macro.
 
-.. list-table:: Static IR drop, R16
+.. list-table:: Static IR drop, R19 (the same as R16)
    :header-rows: 1
 
    * - Rail
@@ -600,7 +596,7 @@ and the gates that synthesis inserted). Any other cell goes with the
 clock that launches the paths at its outputs, or to the crossing logic
 when more than one clock does. Leakage is kept apart in its own rows.
 
-.. list-table:: Idle power, R16 at TT
+.. list-table:: Idle power, R19 at TT
    :header-rows: 1
 
    * - Group
@@ -624,11 +620,11 @@ when more than one clock does. Leakage is kept apart in its own rows.
      - 1.154
      - 0.399
    * - CLK_PB logic
-     - 23,613
+     - 23,614
      - 4.316
      - 0.000
    * - CLK_LL logic
-     - 15,823
+     - 15,822
      - 1.214
      - 0.194
    * - Crossing logic
@@ -645,7 +641,7 @@ when more than one clock does. Leakage is kept apart in its own rows.
      - 0.000
    * - Leakage of the cells
      - 47,856
-     - 0.133
+     - 0.134
      - 0.153
    * - Leakage of the register files
      - 16
@@ -653,7 +649,7 @@ when more than one clock does. Leakage is kept apart in its own rows.
      - 2.062
    * - Total
      - 47,872
-     - 50.665
+     - 50.664
      - 3.944
 
 Idle takes 7.8% of the workload's power, against the limit of 15%. In

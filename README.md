@@ -81,9 +81,9 @@ with a 12 ps margin measured against extraction (runs R13, R14, R16).
 
 Open: nothing against the targets or the release bars. The register
 files have a typical-only model, so their power, the IR drop and the
-idle-power share rest on estimates, and the figures of the integration
-notes were read from run R16, whose layout differs from R19's only in
-the nets that the ECO changed.
+idle-power share rest on estimates. The integration notes read pin
+positions, straps and scan chains from run R16, whose databases up to
+`9_final` are equal to R19's.
 
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
