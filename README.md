@@ -98,8 +98,8 @@ It runs `signoff run signoff/u3a.toml --only lock,design,bench,coverage,mutants`
 the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database and the floorplan
-check. `.ci/run` on a clean clone of `3504851` with an empty HOME passed in
-1,020 s.
+check. `.ci/run` on a clean clone of `9aa97d8` (release 1.0's inputs with
+its records) with an empty HOME passed (rc 0), `make ci` taking 878 s.
 
 `make signoff` builds the block to GDS (`make finish`: scan, clock trees,
 global route with slew, setup and hold repair, detailed route, fill, GDS
