@@ -78,5 +78,5 @@ Nothing is open against the targets or the release bars.
 
 The register files have a typical-only model, so their power, the IR drop
 and the idle-power share rest on estimates (Chip integration, section
-Register-file model). Known weaknesses that fail no check are listed in
+Estimates from the register-file model). Known weaknesses that fail no check are listed in
 the document Known limitations.
