@@ -184,21 +184,10 @@ if {[llength $changed]} {
   # window the routing layers are blocked.
   set margin [expr {10 * [$tech getDbUnitsPerMicron]}]
   set die [$block getDieArea]
-  set boxes {}
-  foreach name $changed {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      lappend boxes [corners [[$iterm getInst] getBBox]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [corners [$bterm getBBox]]
-    }
-  }
+  lassign [net_extent [lmap name $changed {$block findNet $name}]] x1 y1 x2 y2
   set window [list \
-    [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin)}] \
-    [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin)}] \
-    [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin)}] \
-    [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin)}]]
+    [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+    [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
   puts $report "routing window: [lmap value $window {expr {$value / double([$tech getDbUnitsPerMicron])}}] um"
 
   # scratch layout
