@@ -11,8 +11,11 @@ on R19's build at the same commit, with the views built and the own
 checks run again: SIGNOFF PASS with 30 checks passed, the record check
 among them. R19's databases are equal to those of runs R16 (to
 ``9_final``) and R18 (``10_eco``), which were made at earlier commits in
-one build folder. The commits after ``3504851`` change only documents and
-run records.
+one build folder. The commits after ``3504851`` change documents and run
+records and, in ``c236d6a``, how the ECO's route and spacing check compute
+the box around their nets (one procedure in place of two loops); ``make
+eco`` with that commit on R19's build wrote a ``10_eco`` database equal,
+byte for byte, to R19's, and no whole run has used it.
 
 Contents
 --------

@@ -83,7 +83,10 @@ Open: nothing against the targets or the release bars. The register
 files have a typical-only model, so their power, the IR drop and the
 idle-power share rest on estimates. The integration notes read pin
 positions, straps and scan chains from run R16, whose databases up to
-`9_final` are equal to R19's.
+`9_final` are equal to R19's. After the release commit, `c236d6a` puts
+the box that the ECO's route and spacing check draw around their nets
+into one procedure; `make eco` with it on R19's build wrote a `10_eco`
+database equal, byte for byte, to R19's, and no whole run has used it.
 
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
