@@ -5,7 +5,7 @@ TIMING := flow/timing.tcl constraints/u3a.func.sdc
 SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 .PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
-  check-utilization scan-shift four-state idle-power check-model post-place-checks
+  check-utilization scan-shift four-state idle-power check-model rc-fit post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -127,6 +127,13 @@ check-model:
 	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_model_flat.$$corner.log flow/check_model_flat.tcl \
 	    && CORNERS=$$corner $(OPENROAD_RUN) -log $(BUILD)/check_model.$$corner.log flow/check_model.tcl || status=1; \
 	done; exit $$status
+
+# layer RC fitted to sign-off's extraction of 9_final, beside flow/timing.tcl's
+# The report is written first and shown after, so that a failed fit fails make.
+rc-fit:
+	python3 flow/rc_fit.py $(BUILD)/9_final.def $(SPEF_DIR)/FF.spef flow/timing.tcl > $(BUILD)/rc_fit.rpt \
+	  || { rm -f $(BUILD)/rc_fit.rpt; exit 1; }
+	cat $(BUILD)/rc_fit.rpt
 
 post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model
 
