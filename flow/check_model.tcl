@@ -1,8 +1,14 @@
+source [file dirname [info script]]/port_timing.tcl
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "check_model: run with CORNERS set to one corner, not $corner"
+}
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
 }
 set views $build/views
 set_thread_count 2
@@ -10,7 +16,7 @@ set_thread_count 2
 # flat block's figures
 set flat [dict create]
 set outside_arrival [dict create]
-set input [open $build/check_model.$corner.flat r]
+set input [open $build/check_model.$mode.$corner.flat r]
 while {[gets $input line] >= 0} {
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
@@ -27,8 +33,8 @@ while {[gets $input line] >= 0} {
   }
 }
 close $input
-if {[dict size $outside_arrival] != 2 || ![dict size $flat]} {
-  error "check_model: $build/check_model.$corner.flat holds no port slacks or outside clock arrivals"
+if {![dict size $outside_arrival] || ![dict size $flat]} {
+  error "check_model: $build/check_model.$mode.$corner.flat holds no port slacks or outside clock arrivals"
 }
 
 # model as a black box
@@ -38,8 +44,9 @@ suppress_message STA 1212
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $views/u3a.lef
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_220122.lib.gz
-read_liberty -max $views/u3a.$corner.lib
-read_liberty -min $views/u3a.$corner.min.lib
+set model [dict get {func u3a shift u3a.shift} $mode].$corner
+read_liberty -max $views/$model.lib
+read_liberty -min $views/$model.min.lib
 
 set declarations {}
 set connections {}
@@ -60,10 +67,15 @@ close $top
 read_verilog $build/check_model.v
 link_design u3a_context
 
-# router and hub at the block's budgets, then the context
-read_sdc tests/cases/model_outside.sdc
-set hub_clock {LL_LAUNCH LL_CAPTURE}
-read_sdc $views/u3a.context.sdc
+# router and hub, or the tester, at the block's budgets, then the context
+if {$mode eq "func"} {
+  read_sdc tests/cases/model_outside.sdc
+  set hub_clock {LL_LAUNCH LL_CAPTURE}
+  read_sdc $views/u3a.context.sdc
+} else {
+  read_sdc tests/cases/model_outside_shift.sdc
+  read_sdc $views/u3a.shift_context.sdc
+}
 
 # comparison
 # A model slack may lie below the flat one by the flat analysis's pessimism
@@ -72,7 +84,7 @@ read_sdc $views/u3a.context.sdc
 # flat block has a BUFx4 edge of about 20 ps at SS, and the 5 ps tolerance
 # covers that edge's effect on the first cell behind each port.
 set tolerance 5.0
-set report [open $build/check_model.$corner.rpt w]
+set report [open $build/check_model.$mode.$corner.rpt w]
 set failures {}
 set worst [dict create]
 dict for {port figures} $flat {
@@ -80,12 +92,12 @@ dict for {port figures} $flat {
   # clock ports' own slacks are those of the paths inside.
   if {$port in {clk_tp scan_clk rst_tp_n rst_pb_n rst_ll_n}} continue
   if {[dict get $figures direction] ni {input output}} continue
-  set interface scan
-  foreach {pattern name} {tp_* transport hub_* hub sb_* sideband div_sync div_sync} {
-    if {[string match $pattern $port]} {
-      set interface $name
-    }
+  set interface [port_group $port]
+  if {$interface eq ""} {
+    set interface scan
   }
+  # The shift model carries the scan ports alone.
+  if {$mode eq "shift" && $interface ni {scan_in scan_en scan_out}} continue
   foreach {check property} {setup slack_max hold slack_min} {
     set flat_slack [dict get $figures $check]
     set alone [dict get $figures ${check}_alone]
@@ -119,10 +131,14 @@ dict for {key values} $worst {
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
+if {![dict size $worst]} {
+  lappend failures "no port was timed in both the model and the flat block"
+}
 set verdict [expr {[llength $failures] ? "MODEL FAIL" : "MODEL PASS"}]
-puts $report "$verdict at $corner, [llength $failures] slacks outside the tolerance of $tolerance ps"
+set summary "$verdict in $mode mode at $corner, [llength $failures] slacks outside the tolerance of $tolerance ps"
+puts $report $summary
 close $report
-puts "$verdict at $corner, [llength $failures] slacks outside the tolerance of $tolerance ps"
+puts $summary
 if {[llength $failures]} {
   exit 1
 }

@@ -2,10 +2,11 @@
 SPEF_DIR ?= $(BUILD)/parasitics
 FINAL ?= 9_final
 TIMING := flow/timing.tcl constraints/u3a.func.sdc
+STA ?= sta
 SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
 .PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
-  check-utilization scan-shift four-state idle-power check-model rc-fit post-place-checks
+  check-utilization scan-shift four-state idle-power check-model check-sdc rc-fit post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -120,13 +121,25 @@ four-state:
 idle-power:
 	CORNERS=tt DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/idle_power.log flow/idle_power.tcl
 
-# the Liberty model of each corner against the flat block, one session each,
-# from the views that make views wrote
+# the Liberty model of each mode and corner against the flat block, one
+# session each, from the views that make views wrote; the corners side by side
 check-model:
-	status=0; for corner in ss tt ff; do \
-	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_model_flat.$$corner.log flow/check_model_flat.tcl \
-	    && CORNERS=$$corner $(OPENROAD_RUN) -log $(BUILD)/check_model.$$corner.log flow/check_model.tcl || status=1; \
-	done; exit $$status
+	pids=""; for corner in ss tt ff; do \
+	  ( status=0; for mode in func shift; do \
+	      CORNERS=$$corner MODE=$$mode DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_model_flat.$$mode.$$corner.log flow/check_model_flat.tcl \
+	        && CORNERS=$$corner MODE=$$mode $(OPENROAD_RUN) -log $(BUILD)/check_model.$$mode.$$corner.log flow/check_model.tcl || status=1; \
+	    done; exit $$status ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+# the standalone constraints of each mode and corner in a plain sta session,
+# against sign-off's figures from the views session
+check-sdc:
+	pids=""; for corner in ss tt ff; do \
+	  ( status=0; for mode in func shift; do \
+	      CORNERS=$$corner MODE=$$mode $(STA) -no_init -no_splash -threads 2 -exit flow/check_sdc.tcl > $(BUILD)/check_sdc.$$mode.$$corner.log 2>&1 || status=1; \
+	      tail -n 1 $(BUILD)/check_sdc.$$mode.$$corner.log; \
+	    done; exit $$status ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # layer RC fitted to sign-off's extraction of 9_final, beside flow/timing.tcl's
 # The report is written first and shown after, so that a failed fit fails make.
@@ -135,18 +148,22 @@ rc-fit:
 	  || { rm -f $(BUILD)/rc_fit.rpt; exit 1; }
 	cat $(BUILD)/rc_fit.rpt
 
-post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model
+post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model check-sdc rc-fit
 
-# hand-off views of $(FINAL): abstract LEF, Liberty per corner (one session
-# each, late and early), netlist, SPEF, the SDC of each mode, the context of
-# the level above, the insertion delay at the port registers and GDS in
-# $(BUILD)/views
+# hand-off views of $(FINAL): abstract LEF, Liberty per mode and corner
+# (one session each, late and early), netlist, SPEF, standalone constraints
+# per mode and corner, the context of the level above in each mode, the
+# insertion delay at the port registers and GDS in $(BUILD)/views; the
+# corners side by side
 VIEWS := $(BUILD)/views
 
 views:
-	for corner in ss tt ff; do \
-	  CORNERS=$$corner DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
-	done
+	pids=""; for corner in ss tt ff; do \
+	  ( for mode in func shift; do \
+	      CORNERS=$$corner MODE=$$mode DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views_sdc.$$mode.$$corner.log flow/views_sdc.tcl \
+	        && CORNERS=$$corner MODE=$$mode DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/views.$$mode.$$corner.log flow/views.tcl || exit 1; \
+	    done ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	{ printf '%-10s %-6s %9s %8s %8s %8s\n' interface corner registers min mean max; \
 	  cat $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt; } > $(VIEWS)/u3a.insertion.rpt
 	rm -f $(VIEWS)/u3a.insertion.ss.rpt $(VIEWS)/u3a.insertion.tt.rpt $(VIEWS)/u3a.insertion.ff.rpt
@@ -154,9 +171,10 @@ views:
 # sign-off
 # The routed layout is extracted by sign-off first; the ECO works against
 # those parasitics, copied with a blank date line so that an unchanged
-# layout does not start the ECO again; the whole sign-off run
+# layout does not start the ECO again. The hand-off views come next, since
+# some faults of the own checks damage a copy of them. The whole sign-off run
 # then judges the ECO's layout in both modes at every corner, while the
-# hand-off views and the project's own checks run beside it.
+# project's own checks run beside it.
 PRE_ECO_OUT := build/signoff/u3a-9_final
 SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -175,8 +193,9 @@ signoff: finish
 	  rm -f $(SPEF_DIR)/$$corner.new; \
 	done
 	$(MAKE) eco
+	$(MAKE) views FINAL=10_eco > $(BUILD)/views.log 2>&1 || { tail -n 20 $(BUILD)/views.log; exit 1; }
 	status=0; \
-	{ $(MAKE) views FINAL=10_eco && $(MAKE) post-place-checks FINAL=10_eco; } > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) post-place-checks FINAL=10_eco > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/u3a.toml -j $(SIGNOFF_CORES) -D build=$(BUILD) -D final=10_eco $(SIGNOFF_FLAGS) || status=$$?; \
 	wait $$own || status=1; \
 	grep -E 'PASS|FAIL|Error|Stop' $(BUILD)/own_checks.log; \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# fits each routing layer's resistance and capacitance to a routed DEF and
-# sign-off's SPEF of it. the values in flow/timing.tcl came from sign-off's
-# extraction of run R12's layout (run R14).
+# layer resistance and capacitance fitted to a routed DEF and sign-off's SPEF
+# of it. The values in flow/timing.tcl came from sign-off's extraction of run
+# R12's layout (run R14).
 
 import os
 import sys

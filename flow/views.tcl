@@ -1,4 +1,5 @@
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/port_timing.tcl
 
 # The views run beside the whole sign-off run.
 set_thread_count 2
@@ -10,22 +11,29 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 set database $::env(DATABASE)
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 set views $build/views
 file mkdir $views
 
 # The model SDC has no driving cell, which would otherwise count into every
 # arc, and no uncertainty, which the level above adds.
-set ::env(SDC) constraints/u3a.model.sdc
+set ::env(SDC) [dict get {func constraints/u3a.model.sdc shift constraints/u3a.model_shift.sdc} $mode]
 set ::clock_tree_built 1
 load_design $build/$database.odb
 read_spef $build/$database.$corner.spef
+if {$mode eq "shift"} {
+  hold_open_gates
+}
 
 # setup and hold with derates
 # A setup arc must hold the late data path against the early clock, and a hold
 # arc the early data path against the late clock. Both are read as slacks from
 # an ideal launch at the port, so each margin is the period less the setup
 # slack, or the hold slack negated.
-set period 888.889
+set period [dict get {func 888.889 shift 10000} $mode]
 create_clock -name PORT_EDGE -period $period
 set data_inputs {}
 foreach port [all_inputs] {
@@ -34,6 +42,27 @@ foreach port [all_inputs] {
   }
 }
 set_input_delay 0 -clock PORT_EDGE $data_inputs
+
+# The margins are read with the edge that the block's driving cell gives at
+# each input, as the views session of the mode measured it. The level above
+# adds its own driver's delay, but the first cells behind a loaded input
+# (scan_en drives nine) are slower on that edge than on an ideal one.
+set slews 0
+set input [open $build/check_sdc.$mode.$corner.flat r]
+while {[gets $input line] >= 0} {
+  lassign [split $line "\t"] kind port late_rise late_fall early_rise early_fall
+  if {$kind eq "slew" && $port ni {clk_tp scan_clk}} {
+    set_input_transition -max -rise $late_rise [get_ports $port]
+    set_input_transition -max -fall $late_fall [get_ports $port]
+    set_input_transition -min -rise $early_rise [get_ports $port]
+    set_input_transition -min -fall $early_fall [get_ports $port]
+    incr slews
+  }
+}
+close $input
+if {$slews != [llength $data_inputs]} {
+  error "views: check_sdc.$mode.$corner.flat gives the edge of $slews inputs, not of [llength $data_inputs]"
+}
 set margins [dict create]
 foreach port $data_inputs {
   set name [get_full_name $port]
@@ -47,6 +76,21 @@ foreach port $data_inputs {
       dict set margins $name hold_rising $edge [expr {-$hold}]
     }
   }
+}
+
+# load of each input in the early analysis
+# A pin's capacitance in the kit ranges over its edges, and the model has one
+# value per pin, the highest, so the early model takes the lowest.
+set early_loads [dict create]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_net -digits 5 $name
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)} $text -> load]} {
+    error "views: report_net gives no capacitance for $name"
+  }
+  dict set early_loads $name $load
 }
 
 # clock-to-output at the load of the model SDC
@@ -76,8 +120,10 @@ foreach port [all_outputs] {
 # nominal model
 # write_timing_model leaves the derates out of every arc. It also changes the
 # session's later timing of the outputs, so it comes after the timing above.
-set nominal $views/u3a.$corner.nominal.lib
-write_timing_model -library_name u3a_$corner -cell_name u3a $nominal
+set name [dict get {func u3a shift u3a.shift} $mode].$corner
+set library [string map {. _} $name]
+set nominal $views/$name.nominal.lib
+write_timing_model -library_name $library -cell_name u3a $nominal
 
 # table value at a load, by linear interpolation
 proc table_value {indices values load} {
@@ -91,9 +137,41 @@ proc table_value {indices values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# write_timing_model keeps arcs that the constraints cut: clock-to-output
+# arcs on the functional outputs and the path from scan_en to scan_out. The
+# shift model drops every arc of a functional pin and every arc from scan_en
+# to an output.
 set source [open $nominal r]
-set late_library [open $views/u3a.$corner.lib w]
-set early_library [open $views/u3a.$corner.min.lib w]
+set lines {}
+set pin ""
+set group {}
+set depth 0
+set dropped 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {!$depth && $mode eq "shift" && [regexp {^\s*timing\(\) \{} $line]} {
+    set depth 1
+    set group [list $line]
+    continue
+  } elseif {$depth} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {!$depth} {
+      if {[port_group $pin] ni {scan_in scan_en scan_out}
+          || ([port_group $pin] eq "scan_out" && [lsearch -regexp $group {related_pin : "scan_en"}] >= 0)} {
+        incr dropped
+      } else {
+        lappend lines {*}$group
+      }
+    }
+    continue
+  }
+  lappend lines $line
+}
+close $source
+
+set late_library [open $views/$name.lib w]
+set early_library [open $views/$name.min.lib w]
 set pin ""
 set role ""
 set edge ""
@@ -101,14 +179,17 @@ set capacitance 0.0
 set indices {}
 set replaced 0
 set shifted 0
-while {[gets $source line] >= 0} {
+foreach line $lines {
   set late_line $line
   set early_line $line
   if {[regexp {^library \(u3a_\w+\)} $line]} {
-    set early_line "library (u3a_${corner}_min) \{"
+    set early_line "library (${library}_min) \{"
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set role ""
-  } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
+  } elseif {[regexp {^(\s*capacitance : )([0-9.]+);} $line -> head capacitance]} {
+    if {[dict exists $early_loads $pin]} {
+      set early_line [format "%s%.5f;" $head [dict get $early_loads $pin]]
+    }
   } elseif {[regexp {timing_type : (\w+);} $line -> role]} {
   } elseif {[regexp {(rise|fall)_constraint} $line -> edge]} {
   } elseif {[regexp {cell_(rise|fall)} $line -> edge]} {
@@ -141,14 +222,17 @@ while {[gets $source line] >= 0} {
   puts $late_library $late_line
   puts $early_library $early_line
 }
-close $source
 close $late_library
 close $early_library
 file delete $nominal
 if {!$replaced || !$shifted} {
   error "views: the model has no setup, hold or clock-to-output arc"
 }
-puts "views: u3a.$corner.lib and u3a.$corner.min.lib, $replaced setup and hold values from the derated timing, $shifted clock-to-output tables shifted"
+puts "views: $name.lib and $name.min.lib, $replaced setup and hold values from the derated timing, $shifted clock-to-output tables shifted, $dropped arcs dropped"
+
+if {$mode eq "shift"} {
+  exit
+}
 
 # insertion delay at the port registers
 # Every register is on CLK_TP here, so this is the nominal latency from the
@@ -195,9 +279,8 @@ close $report
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/u3a.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/u3a.v
-  foreach mode {func shift scan context} {
-    file copy -force constraints/u3a.$mode.sdc $views/u3a.$mode.sdc
-  }
+  file copy -force constraints/u3a.context.sdc $views/u3a.context.sdc
+  file copy -force constraints/u3a.shift_context.sdc $views/u3a.shift_context.sdc
   file copy -force $build/$database.gds $views/u3a.gds
 }
 file copy -force $build/$database.$corner.spef $views/u3a.$corner.spef

@@ -146,3 +146,27 @@ patch = "tests/cases/hub_relation_dropped.patch"
 command = "make views check-model FINAL=10_eco"
 says = "MODEL FAIL"
 needs = ["$build/10_eco.odb", "$build/10_eco.gds", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef"]
+
+# standalone constraints with one port delay changed
+[[fault]]
+name = "standalone_delay_changed"
+build = "tclsh tests/cases/standalone_delay_changed.tcl"
+command = "make check-sdc FINAL=10_eco"
+says = "SDC FAIL"
+needs = ["$build/views/u3a.v", "$build/views/u3a.*.spef", "$build/views/u3a.*.sdc", "$build/check_sdc.*.flat"]
+
+# standalone constraints that source the sign-off helper
+[[fault]]
+name = "standalone_sources_helper"
+build = "tclsh tests/cases/standalone_sources_helper.tcl"
+command = "make check-sdc FINAL=10_eco"
+says = "SDC FAIL"
+needs = ["$build/views/u3a.v", "$build/views/u3a.*.spef", "$build/views/u3a.*.sdc", "$build/check_sdc.*.flat"]
+
+# shift model with a short setup margin on scan_en
+[[fault]]
+name = "shift_model_scan_en"
+build = "tclsh tests/cases/shift_model_scan_en.tcl"
+command = "make check-model FINAL=10_eco"
+says = "MODEL FAIL"
+needs = ["$build/10_eco.odb", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef", "$build/views/u3a.*"]
