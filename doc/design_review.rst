@@ -9,7 +9,8 @@ architecture, rows M1 to M5 by the header retry models, and rows F to K in
 the closure of the routed block.
 
 Testbench runs are named by their ``+test`` argument, and "passing" means
-that the run passed on the RTL of commit ``6f0d4cc``. A cover marked "not
+that the run passed on the release RTL, which holds ``6f0d4cc``,
+``3d7960c`` and ``784f60b``, in sign-off's bench of runs R19 and R21. A cover marked "not
 run yet" exists only as a requirement of the specification at this point.
 
 .. list-table::

@@ -192,6 +192,10 @@ beside the sign-off run. ``flow/views.tcl`` runs once for each corner.
        ``u3a.ss.min.lib``, ``u3a.tt.min.lib``, ``u3a.ff.min.lib`` (early)
      - ``write_timing_model``, one corner a session, with the corner's
        parasitics, then corrected as described below
+   * - Shift-mode model
+     - ``u3a.shift.CORNER.lib`` and ``u3a.shift.CORNER.min.lib`` at SS,
+       TT and FF
+     - As the functional model, from ``constraints/u3a.model_shift.sdc``
    * - Clock insertion
      - ``u3a.insertion.rpt``
      - The latency of ``clk_tp`` at the port registers of each interface
@@ -202,9 +206,12 @@ beside the sign-off run. ``flow/views.tcl`` runs once for each corner.
      - ``u3a.ss.spef``, ``u3a.tt.spef``, ``u3a.ff.spef``
      - Copies of the flow's extraction of the layout
    * - Constraints
-     - ``u3a.func.sdc``, ``u3a.shift.sdc``, ``u3a.scan.sdc``,
-       ``u3a.context.sdc``
-     - Copies of the mode files and of the context for the level above
+     - ``u3a.func.CORNER.sdc``, ``u3a.shift.CORNER.sdc``
+     - Standalone constraints of each mode at each corner, written by
+       ``flow/views_sdc.tcl`` (section Standalone constraints)
+   * - Context
+     - ``u3a.context.sdc``, ``u3a.shift_context.sdc``
+     - Copies of the context for the level above in each mode
 
 Note that the register files have no layout in the kit. The GDS holds them
 as empty cells of their own names (``fakeregfile_128x64`` and
@@ -311,8 +318,45 @@ pessimism removal.
      - 224.4
      - 192.9
 
-The models describe the functional mode alone. The scan chain ports have
-no arc, and shift mode is timed only in the flat block.
+The shift-mode model is written with ``scan_mode`` at 1 and ``scan_en``
+free, on SCAN_CLK. It has setup and hold arcs on ``scan_in`` and
+``scan_en`` and clock-to-output arcs on ``scan_out``, all on ``scan_clk``,
+and no arc on a functional pin or from ``scan_en`` to ``scan_out``. The
+level above reads ``u3a.shift_context.sdc`` in shift mode, which holds
+``scan_mode`` at 1. Both models read their margins with the edge of the
+block's driving cell at each input, and the early models give each input
+its lowest load. ``make check-model`` checks the shift model against the
+flat block with ``scan_en`` freed and given the 3,333 ps budget of
+``scan_in``, on the scan ports alone. In run R21 every port of both models
+lay within 4.1 ps of the flat block, apart from the hub and sideband
+pessimism removal above.
+
+Standalone constraints
+----------------------
+
+``u3a.func.CORNER.sdc`` and ``u3a.shift.CORNER.sdc`` hold every clock,
+case analysis, derate, drive, load and exception of the mode, and every
+port delay as a number. A delay is its budget plus the clock arrival at
+the block's reference register at that corner, the late arrival for a
+``-max`` delay and the early one for a ``-min`` delay. The hub and
+sideband delays count from ``CLK_LL_PORTS``, a virtual clock with
+CLK_LL's period, waveform and uncertainty, because a delay on the
+generated clock would earn pessimism removal on its source path inside the
+block. The shift files hold the test enables of the clock gates at 0,
+because OpenSTA passes no rising edge through an ICG whose SE is held at
+1. A timer that passes the clock through such a gate may drop those lines.
+
+``make check-sdc`` reads the kit's Liberty, the register files' Liberty,
+``u3a.v``, the corner's SPEF and each file in a plain sta session, with no
+database and no helper file. Every port's setup and hold slack must lie
+between sign-off's without pessimism removal and sign-off's own, within
+0.5 ps, and a file that sources anything fails. The written delays start
+from no clock pin, so the pessimism removal on the block's clock path to
+the reference register is lost, as it is at the level above. In run R21
+the loss was 24.5, 16.5 and 12.7 ps at SS, TT and FF on the hub and
+sideband ports and nothing elsewhere, and the whole block's worst setup
+and hold slack equalled sign-off's to 0.01 ps in both modes at every
+corner.
 
 Clocks
 ------
@@ -485,6 +529,12 @@ Scan
    * - ``scan_out[15:0]``
      - data
      - Chain outputs, 0 while ``scan_en`` is 0
+
+In functional mode the level above ties ``scan_mode`` and ``scan_en`` to
+0, and neither is timed. In shift mode ``scan_mode`` is held at 1 for the
+whole test and is not timed, while ``scan_en`` changes between shift and
+capture and must meet the shift-mode model's setup and hold on
+``scan_clk``, as ``scan_in`` does.
 
 With ``scan_mode`` at 1 the dividers are bypassed, so every flop shifts on
 SCAN_CLK. The reset pins then act on the domain registers directly and are

@@ -218,3 +218,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,716 (cells)
      - SIGNOFF PASS, 30 checks with the record; release 1.0
+   * - `R21 <R21_views_1_0_1.rst>`_
+     - ``7c9ed6c``; views and checks of ``b507a8a`` on its build
+     - GDS, ECO, whole sign-off from an empty build folder; standalone constraints, shift-mode model, RC fit
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43
+     - 0 (sign-off's router check and the deck)
+     - 7,716 (cells)
+     - SIGNOFF PASS, 30 checks; every own check passes; check-sdc and the model check pass in both modes at SS, TT and FF; three new faults caught by hand

@@ -88,6 +88,18 @@ the box that the ECO's route and spacing check draw around their nets
 into one procedure; `make eco` with it on R19's build wrote a `10_eco`
 database equal, byte for byte, to R19's, and no whole run has used it.
 
+Release 1.0.1 (hand-off views) is in progress. Commit `b507a8a` adds
+standalone constraints for each mode and corner with a plain-sta check
+(`make check-sdc`), a shift-mode timing model with its model check, three
+new faults and the layer RC fit (`make rc-fit`). Run R21, one
+`make signoff` from an empty build folder at `7c9ed6c`, ended SIGNOFF
+PASS (30 checks) with R19's figures, and the new targets of `b507a8a`
+passed on its `10_eco` in both modes at SS, TT and FF
+([runs/R21_views_1_0_1.rst](runs/R21_views_1_0_1.rst)). Open: the release
+run of 1.0.1 at `b507a8a` or later, so sign-off's fault check has not yet
+run the new faults. `.ci/run` on a clean clone of `b507a8a` with an empty
+HOME returned 0 (make ci 1,101 s).
+
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
 
@@ -137,6 +149,7 @@ elsewhere, so there is no `tests/fixtures/`.
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off; only
-SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
+SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA
+(`sta`, for `make check-sdc`), Verilator,
 Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
 under `$FLOW_HOME`, and the Debian package `rumur` for `make model`.
