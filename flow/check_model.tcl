@@ -128,11 +128,11 @@ dict for {key values} $worst {
   lassign $key interface check
   puts $report [format "%-10s %-6s %-6s %6d %8.1f %8.1f" $interface $check $corner {*}$values]
 }
-foreach failure $failures {
-  puts $report "FAIL $failure"
-}
 if {![dict size $worst]} {
   lappend failures "no port was timed in both the model and the flat block"
+}
+foreach failure $failures {
+  puts $report "FAIL $failure"
 }
 set verdict [expr {[llength $failures] ? "MODEL FAIL" : "MODEL PASS"}]
 set summary "$verdict in $mode mode at $corner, [llength $failures] slacks outside the tolerance of $tolerance ps"

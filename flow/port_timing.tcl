@@ -61,8 +61,7 @@ proc block_slacks {} {
 # clock as an open gate does, and only the check on SE is lost.
 proc hold_open_gates {} {
   set pins {}
-  set gates [get_cells -filter "ref_name =~ ICG*" *]
-  foreach pin [get_pins -of_objects $gates -filter "lib_pin_name == SE"] {
+  foreach pin [clock_gate_test_enables] {
     if {[sta::pin_sim_logic_value $pin] eq "1"} {
       lappend pins $pin
     }
