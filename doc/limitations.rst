@@ -70,7 +70,7 @@ of the loads nearer to the far pins than to the driver. In R17 that moved
 
 The layer RC of M2 to M7 in ``flow/timing.tcl`` was fitted to sign-off's
 extraction of R12's layout by least squares over 32,638 nets (run R14).
-``make rc-fit`` repeats the fit on a build. On R21's layout its
+``make rc-fit`` repeats the fit on a build. On the layout of R21 and R22 its
 resistances equal the flow's within rounding, but its capacitances differ
 by more than their rounding on every layer, by 3.7% on M5 and 11% on M7.
 The flow keeps its values.
@@ -81,10 +81,6 @@ sideband ports (R21). The shift-mode constraints hold the clock gates'
 test enables at 0 for OpenSTA, and the shift-mode model has no arc on the
 test enables of the gates that ``scan_mode`` holds open, nor from
 ``scan_en`` to ``scan_out``.
-
-Release 1.0.1 has not been made: the new views, checks and faults ran as
-separate targets on R21's build, and no ``make signoff`` has run them at
-``b507a8a`` or later.
 
 The fast-corner hold session at global route routes the whole block again
 after its first repair and then repairs hold a second time, because the

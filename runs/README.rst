@@ -228,3 +228,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,716 (cells)
      - SIGNOFF PASS, 30 checks; every own check passes; check-sdc and the model check pass in both modes at SS, TT and FF; three new faults caught by hand
+   * - `R22 <R22_release_1_0_1.rst>`_
+     - ``b450d39``
+     - GDS, ECO, views, whole sign-off with ``--release``, from an empty build folder in one ``make signoff``
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43
+     - 0 (sign-off's router check and the deck)
+     - 7,716 (cells)
+     - SIGNOFF PASS, 30 checks with the release bars, faults 10 of 10; every own check passes; release 1.0.1

@@ -14,7 +14,9 @@ is one flat block of about 44,000 logic cells and 16 register-file macros.
 The specification starts at [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and
 chip integration is described in [doc/integration.rst](doc/integration.rst).
-Release 1.0 is described in [doc/release_1.0.rst](doc/release_1.0.rst).
+Release 1.0 is described in [doc/release_1.0.rst](doc/release_1.0.rst), and
+release 1.0.1, which mends the hand-off views, in
+[doc/release_1.0.1.rst](doc/release_1.0.1.rst).
 
 ## Targets and results
 
@@ -25,7 +27,9 @@ extraction, the scripted ECO and the whole sign-off run on the ECO's
 layout, `10_eco`. `runs/signoff.csv` was recorded by R19. Its layout is
 equal, database for database, to that of run R18, so R19's figures are
 R18's to the last digit. Run R20 then ran `signoff run signoff/u3a.toml
---release` on R19's build at the same commit.
+--release` on R19's build at the same commit. Run R22, release 1.0.1's
+`make signoff SIGNOFF_FLAGS=--release` from an empty build folder at
+`b450d39`, gave every figure of the table again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -88,17 +92,15 @@ the box that the ECO's route and spacing check draw around their nets
 into one procedure; `make eco` with it on R19's build wrote a `10_eco`
 database equal, byte for byte, to R19's, and no whole run has used it.
 
-Release 1.0.1 (hand-off views) is in progress. Commit `b507a8a` adds
+Release 1.0.1 is commit `b450d39` with run R22
+([runs/R22_release_1_0_1.rst](runs/R22_release_1_0_1.rst)): one
+`make signoff SIGNOFF_FLAGS=--release` from an empty build folder ended
+SIGNOFF PASS (30 checks under the release bars, faults 10 of 10, record
+22 of 22) with every own check passing and R19's figures. It adds
 standalone constraints for each mode and corner with a plain-sta check
 (`make check-sdc`), a shift-mode timing model with its model check, three
-new faults and the layer RC fit (`make rc-fit`). Run R21, one
-`make signoff` from an empty build folder at `7c9ed6c`, ended SIGNOFF
-PASS (30 checks) with R19's figures, and the new targets of `b507a8a`
-passed on its `10_eco` in both modes at SS, TT and FF
-([runs/R21_views_1_0_1.rst](runs/R21_views_1_0_1.rst)). Open: the release
-run of 1.0.1 at `b507a8a` or later, so sign-off's fault check has not yet
-run the new faults. `.ci/run` on a clean clone of `b507a8a` with an empty
-HOME returned 0 (make ci 1,101 s).
+faults for them and the layer RC fit (`make rc-fit`). `.ci/run` on a clean
+clone of `b507a8a` with an empty HOME returned 0 (make ci 1,101 s).
 
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
