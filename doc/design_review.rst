@@ -5,8 +5,9 @@ Each row is a fault in the architecture of Bantayan-U3A, shown by a
 concrete failing case, with its severity, the fix that the specification
 now carries and the test or run that covers it. Rows 1 to 12 were found
 in the plan before design work began, rows A to E in later changes to the
-architecture, rows M1 to M5 by the header retry models, and rows F to K in
-the closure of the routed block.
+architecture, rows M1 to M5 by the header retry models, rows F to K in
+the closure of the routed block, and rows L and N in the review of the
+idle change of release 1.1.
 
 Testbench runs are named by their ``+test`` argument, and "passing" means
 that the run passed on the release RTL, which holds ``6f0d4cc``,
@@ -305,3 +306,37 @@ run yet" exists only as a requirement of the specification at this point.
      - Run R15 (one hold buffer routed in 1 min 44 s, DRC, routing and
        LVS clean); run R16 (16 nets routed in 228 s, three corner spacing
        markers at sign-off); runs R17 and R18 (three routes, no marker)
+   * - L
+     - After a short packet from the router in emulated U2 with CONTROL bit
+       4 set, ``wake`` falls once transport receive has handed the words
+       on, while ``idle_req`` was decoded from ``quiet`` sampled before the
+       packet arrived. The gates close about two CLK_TP cycles later on
+       that stale request. A transport receive busy flag that falls one
+       cycle earlier cuts the reply of a configuration read in two
+       (``idle`` run on the release 1.0 RTL with that change: upstream
+       word outside a packet).
+     - high
+     - The clock unit takes ``idle_req`` only after two CLK_LL edges have
+       passed since ``wake`` fell, with a 2-bit counter on the
+       free-running CLK_TP branch (release 1.1, patch in ``eco/``). The
+       specification, section Idle, gives the rule: the first edge that
+       the gates can hold back is the 8th to 11th CLK_TP edge after
+       ``wake`` falls.
+     - ``idle`` run with the configuration read sweep, failing on the
+       release RTL with the busy flag change and passing with it on the
+       release 1.1 RTL; run R23
+   * - N
+     - A configuration read that arrives in idle wakes the clocks, but
+       between the control queue and the reply queue the request is in
+       no term of ``quiet``. The gates close again with the request inside
+       the configuration unit, and the reply leaves 8 to 14 CLK_TP cycles
+       later than from a running adapter (``idle`` run on the release RTL:
+       reply 51 cycles after its request in phase 2, against 43 running).
+     - medium
+     - The configuration unit drives ``busy`` while it holds a request,
+       a reply or a link-state report, and ``busy`` joins ``wake``
+       (release 1.1). Interface, section Requests, bounds the reply in
+       idle to three CLK_TP cycles and one CLK_LL cycle after a running
+       adapter's.
+     - ``idle`` run (reply latency equal to the running adapter's at every
+       phase); run R23

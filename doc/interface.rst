@@ -837,6 +837,13 @@ edge and the request's own count in counter 21 or 23. A request to an
 address of 48 or more changes nothing and gets a reply with bit 16 set
 and read data 0.
 
+A configuration request from the transport path that arrives while the
+adapter is idle (section Leaving U1 and U2) wakes the clocks, and
+its reply leaves whole, with no gap between its words, no later than
+three CLK_TP cycles and one CLK_LL cycle after the reply to the same
+request at the same CLK_TP phase would leave a running adapter. The
+adapter does not return to idle before the reply has left.
+
 Requests of the two paths that meet in one cycle are served transport
 path first, and a hub-path request then sees the transport request's
 write. A hardware update and a write to the same register in one cycle

@@ -257,14 +257,47 @@ CLK_LL keeps running, and its register banks are gated by their enables
 through clock gates that synthesis inserts.
 
 Idle is decided two CLK_TP cycles ahead of the gates, like the divider
-enables: ``idle`` in cycle ``c + 2`` is ``idle_req`` and not ``wake`` in
-cycle ``c``. ``wake`` is high while transport receive holds a word and
-while credit exchange restarts, so a word from the router or a reset of
-any domain ends idle. The first edge of the gated CLK_TP branch is then
-the third CLK_TP edge after ``wake`` rises, and the first CLK_PB edge the
-third or fourth, depending on the phase. A word that arrives while idle waits
-in the elastic stage. Its eight words cover the wake latency, because
-credits already granted let the router send at once.
+enables: ``idle`` in cycle ``c + 2`` is the idle request of cycle ``c``.
+``wake`` is high while transport receive holds a word, while credit
+exchange restarts and while the configuration unit holds a request or a
+reply that has not yet been written to the reply queue, so a word from the
+router or a reset of any domain ends idle at once. The first edge of the gated CLK_TP branch is then the third
+CLK_TP edge after ``wake`` rises, and the first CLK_PB edge the third or
+fourth, depending on the phase. A word that arrives while idle waits in
+the elastic stage. Its eight words cover the wake latency, because credits
+already granted let the router send at once.
+
+``quiet`` is sampled at one CLK_LL edge and decoded into ``idle_req`` at
+the next, so ``idle_req`` lags the domains by up to two CLK_LL cycles. The
+clock unit therefore takes ``idle_req`` only once two CLK_LL edges have
+passed after the edge at which ``wake`` falls. The idle request of cycle
+``c`` is ``idle_req`` and not ``wake`` in cycle ``c``, with two CLK_LL
+edges after the fall of ``wake`` at or before the start of cycle ``c``.
+The first of these edges samples ``quiet`` in a cycle with ``wake``
+already low, so the gates close only when every domain was quiet after
+the packet had left transport receive and the configuration unit.
+
+The rule for the gates follows. Let ``w`` be the last CLK_TP cycle in
+which ``wake`` is high, so that ``wake`` falls at the edge that ends it,
+and let ``e1`` and ``e2`` be the first two CLK_LL edges after that edge.
+The first edge that the gates can hold back is the third CLK_TP edge
+after ``e2``. They hold it back only if ``quiet`` was high in the CLK_TP
+cycle that ends at ``e1``, in U2 with CONTROL bit 4 set, and ``wake`` has
+stayed low. With CLK_LL edges four CLK_TP edges apart, that edge is the
+8th to the 11th CLK_TP edge after ``wake`` falls, and later when a
+realignment stretches a CLK_LL cycle. Work that moves from transport
+receive or the configuration unit to another domain therefore only has to
+show in ``quiet`` in the cycle that ends at ``e1``, at least one CLK_TP
+cycle after ``wake`` falls, and the busy terms of ``quiet`` and ``wake``
+overlap at every hand-over. A configuration request is in none of the
+terms of ``quiet`` between the control queue and the reply queue, which
+is why the configuration unit's state is part of ``wake``. In releases
+1.0 and 1.0.1 the gates could hold back the third CLK_TP edge after
+``wake`` fell, on an ``idle_req`` decoded from ``quiet`` sampled before
+the packet arrived, so the hand-over had to reach ``idle_req`` within one
+CLK_TP cycle, and they closed while a configuration request was inside
+the configuration unit, which delayed its reply by up to 14 CLK_TP
+cycles.
 
 Divider synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~

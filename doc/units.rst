@@ -65,7 +65,8 @@ Clock and reset signals
        queue
    * - ``wake``
      - top
-     - ``rx_busy | credit_restart``: ends idle
+     - ``rx_busy | credit_restart | config_busy``: ends idle, and holds it
+       off until two CLK_LL edges after it falls
    * - ``quiet``
      - top
      - Every buffer, queue and unit is empty (below)
@@ -214,7 +215,8 @@ u3a_clock
      - LL: the link-state engine asks for idle
    * - ``wake``
      - in
-     - TP: transport receive has a word (ends idle at once)
+     - Transport receive has a word, credit exchange restarts or the
+       configuration unit holds a request (ends idle at once)
    * - ``clk_tp_free``, ``clk_tp_gated``, ``clk_pb``, ``clk_ll``,
        ``clk_ll_mem[3:0]``
      - out
@@ -244,12 +246,16 @@ realignment only when the divider had already taken a ``div_sync``. In
 ``scan_mode`` every gate passes each edge through its test enable.
 
 ``idle`` is decided two cycles ahead of the gates, like the enables:
-``idle`` in cycle ``c + 2`` is ``idle_req & ~wake`` in cycle ``c``, and
+``idle`` in cycle ``c + 2`` is the idle request of cycle ``c``, and
 ``pb_en_next`` and ``pb_en`` already include it, so no CLK_PB edge is
-enabled in idle. The first
-edge of ``clk_tp_gated`` comes at the third CLK_TP edge after ``wake``
-rises. The top drives ``wake`` as ``rx_busy | credit_restart``, so a reset
-of any domain ends idle.
+enabled in idle. The idle request is ``idle_req & ~wake & (settle == 0)``.
+``settle`` is a 2-bit counter on ``clk_tp_free`` without reset, loaded
+with 2 while ``wake`` is high and counted down at each CLK_TP edge with
+``ll_en`` high, which is a CLK_LL edge, so ``idle_req`` is taken only once
+it has been decoded from ``quiet`` sampled after ``wake`` fell. Every
+reset raises ``wake`` through ``credit_restart``, which loads the counter.
+The first edge of ``clk_tp_gated`` comes at the third CLK_TP edge after
+``wake`` rises.
 
 u3a_reset_sync
 ~~~~~~~~~~~~~~
@@ -649,7 +655,10 @@ the upstream control queue, and sends hub-path replies through
 ``local_*``. It holds the registers, adds the event counts of every unit
 and drives ``control``, the timers and ``path[7:0]``. Its serving order and
 counting are given in *Link-state engine and configuration*, section
-Configuration unit.
+Configuration unit. Its output ``busy`` is high while a transport request
+is taken or read, while a reply or a link-state report waits for the
+upstream control queue, and while a hub-path request is read. None of
+these states is in ``quiet``, so ``busy`` joins ``wake``.
 
 u3a_encap (PB)
 ~~~~~~~~~~~~~~
