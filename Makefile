@@ -100,10 +100,11 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD_RUN) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
 
-ci: verify place early check-floorplan
+ci: verify bench-idle place early check-floorplan
 
 model:
 	bash model/run.sh
 
 # stages after placement and the project's own sign-off checks
 include flow/post_place.mk
+include flow/eco_idle.mk
