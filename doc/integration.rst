@@ -708,6 +708,11 @@ and the free-running CLK_TP branch with its registers and the CLK_LL tree
 make up most of the rest. In the workload the register files take 72% of
 the power.
 
+On release 1.1's layout (run R24) idle takes 3.948 against 50.668 mW,
+7.8% as before, since the ECO adds 16 cells. Nothing changes at the ports
+but the timing of a configuration reply in idle, which now leaves as soon
+as it would from a running adapter.
+
 The script fails when fewer than 99% of the pins take their activity from
 the dump. Runs up to R12 dumped no net or cell whose name begins with an
 underscore, which is most of the synthesized logic, and the power tool

@@ -8,13 +8,38 @@ Each names the run or test where it was seen.
 Design
 ------
 
-After a short packet from the router, the idle request can stay asserted
-for about two CLK_TP cycles while its inputs are stale, and the clock
-gates then close briefly. The reply that follows is not cut, but the
-margin is one CLK_TP cycle. The testbench found no failure in 3,000
-random trials of this sequence, and a mutant that moves the fall of the
-transport receiver's busy flag one cycle earlier does cut the reply
-(``power`` run).
+In release 1.0.1, after a short packet from the router, the idle request
+can stay asserted for about two CLK_TP cycles while its inputs are stale,
+and the clock gates then close briefly. The margin is one CLK_TP cycle,
+and a transport receive busy flag that falls one cycle earlier cuts a
+configuration reply. A configuration read that arrives in idle is also
+answered 8 to 14 CLK_TP cycles later than from a running adapter, because
+the gates close again while the request is inside the configuration unit
+(``idle`` run with the configuration read sweeps, on the release RTL).
+Release 1.1 mends both as an ECO (design review, rows L and N). Its
+layout passes every check but the two in ``signoff/pending`` (run R24).
+
+Release 1.1's changed registers and the nets that its patch changes are
+listed by hand in ``flow/eco_idle.mk``, because ABC maps every module
+again once the numbering of the design moves, and the two synthesis
+netlists cannot be compared gate by gate. Sign-off's equivalence check
+compares the ECO's layout with the patched netlist register by register.
+
+With release 1.1's patch, mutant 2 (transport receive's lane register
+reloaded in every CLK_TP cycle) changes no output, since its only effect
+at the ports was the stale idle request. Mutant 29 (a term of the
+configuration unit's serving condition stuck at 1) was proved redundant
+by k-induction with SymbiYosys on the configuration unit alone
+(``read_valid & read_transport`` implies ``~transport_valid``), in a
+scratch check that is not part of the repository. The patched copy then reads 25 of 30 mutants against the bar
+of 26 (runs R23 and R24), and sign-off's own proofs decided no survivor,
+also with ``patience = 5``.
+
+Release 1.1's route takes the nets whose wires cross the new flops again,
+since a flop's shapes reach M2 and the ECO's route holds every other wire
+as it is. Each spacing marker between a rerouted net and a held wire
+reroutes both, so the markers moved across the block for seven routes
+(R24), and the ECO rerouted 56 nets against its goal of 52.
 
 The CRC functions of the hub receiver and transmitter moved into the CRC
 package as parallel forms. The encapsulator and decapsulator were proved

@@ -238,3 +238,23 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,716 (cells)
      - SIGNOFF PASS, 30 checks with the release bars, faults 10 of 10; every own check passes; release 1.0.1
+   * - `R23 <R23_idle_eco_first.rst>`_
+     - the ECO of release 1.1 before its shorts check (not committed), on R22's build
+     - functional ECO on ``10_eco``, views, whole sign-off of ``signoff/u3a_idle.toml``
+     - +3.8 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43 (release's global route)
+     - 8 shorts on M2 over the new flops
+     - 7,717 (cells)
+     - SIGNOFF FAIL (routing, LVS, mutants 25 of 30, record); the ECO's route must also take the wires that cross the new cells
+   * - `R24 <R24_idle_eco.rst>`_
+     - ``c6d15bd`` with the nets goal of 52, on R22's build
+     - functional ECO on ``10_eco`` with seven routes, views, whole sign-off with ``--record``
+     - +3.5 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43 (release's global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,717 (cells)
+     - SIGNOFF FAIL (mutants 25 of 30, nets rerouted 56 against 52), both then listed as pending; every own check passes; the layout of release 1.1

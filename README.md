@@ -102,6 +102,22 @@ standalone constraints for each mode and corner with a plain-sta check
 faults for them and the layer RC fit (`make rc-fit`). `.ci/run` on a clean
 clone of `b507a8a` with an empty HOME returned 0 (make ci 1,101 s).
 
+Release 1.1 is a functional ECO on release 1.0.1's routed block
+([doc/release_1.1.rst](doc/release_1.1.rst)), so that idle never closes
+the clock gates on stale inputs. Its RTL and bench changes are patches in
+`eco/`, and `make signoff-all` builds release 1.0.1 and then the ECO. Run
+R24 ([runs/R24_idle_eco.rst](runs/R24_idle_eco.rst)), with the ECO
+scripts of `c6d15bd` on R22's build, added 16 cells, removed 4 and moved
+none. Its layout is not signed off: `signoff/u3a_idle.toml` passes
+routing, LVS, timing (+3.5 ps setup at SS, +3.2 ps hold at FF),
+equivalence with the patched RTL and the frozen table, and every own check
+passes, but two items stand in `signoff/pending`: the patched copy's
+mutants read 25 of 30 against 26, because the patch leaves mutant 2 with
+no effect at the ports, and the ECO rerouted 56 nets against its goal of
+52. The bench's idle run now sweeps configuration reads around the idle
+request; it fails on the release RTL (replies 8 to 14 CLK_TP cycles late,
+and a reply cut with the busy flag change) and passes on the patched copy.
+
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
 
