@@ -116,7 +116,9 @@ mutants read 25 of 30 against 26, because the patch leaves mutant 2 with
 no effect at the ports, and the ECO rerouted 56 nets against its goal of
 52. The bench's idle run now sweeps configuration reads around the idle
 request; it fails on the release RTL (replies 8 to 14 CLK_TP cycles late,
-and a reply cut with the busy flag change) and passes on the patched copy.
+and a reply cut with the busy flag change) and passes on the patched copy. `.ci/run` on a clean clone of `418b048`
+with an empty HOME returned 0 (make ci 731 s), the patched copy's bench
+included.
 
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
