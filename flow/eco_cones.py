@@ -70,15 +70,12 @@ class Netlist:
                 raise ValueError(f"{path}: unread connection in {name}")
             self.cells[name] = (master, pins)
         self.driver = {}
-        self.loads = {}
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 if self.is_output(master, pin):
                     if net in self.driver:
                         raise ValueError(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
 
     @staticmethod
     def is_output(master, pin):
@@ -111,7 +108,7 @@ def main():
     for name in sorted(new.cells):
         if not new.is_sequential(name) or AUTO_NAME.match(name) or name in old.cells:
             continue
-        master, pins = new.cells[name]
+        master = new.cells[name][0]
         if not master.startswith("SDF"):
             raise SystemExit(f"eco_cones: new register {name} ({master}) is not a scan flop")
         added.append(name)

@@ -59,7 +59,7 @@ $(IDLE)/11_idle.odb: $(IDLE)/11_idle.inputs
 	for attempt in 1 2 3 4 5 6 7 8; do \
 	  BUILD_DIR=$(IDLE) INPUT=11_2_route.odb OUTPUT=11_2_check.odb \
 	    $(OPENROAD_RUN) -log $(IDLE)/11_2_check.log flow/eco_check.tcl || exit 1; \
-	  BUILD_DIR=$(IDLE) INPUT=11_2_check.odb OUTPUT=11_2_shorts.odb \
+	  BUILD_DIR=$(IDLE) CONES=$(IDLE)/cones.tcl INPUT=11_2_check.odb OUTPUT=11_2_shorts.odb \
 	    $(OPENROAD_RUN) -log $(IDLE)/11_2_shorts.log flow/eco_shorts.tcl || exit 1; \
 	  grep -q '^nets to route again: 0$$' $(IDLE)/11_2_check.rpt \
 	    && grep -q '^nets to route again: 0$$' $(IDLE)/11_2_shorts.rpt && break; \

@@ -14,15 +14,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set name [file rootname $::env(OUTPUT)]
 
-set cells [lmap inst [$block getInsts] {
-  if {[string match idle_eco_* [$inst getName]] || [string match *settle* [$inst getName]]} { set inst } else continue
-}]
-if {![llength $cells]} {
-  error "eco_shorts: no cell of the ECO in the layout"
-}
+# the ECO's cells, as eco_cones.py listed them
+source $::env(CONES)
+set names [concat [lmap cell $eco_cells {lindex $cell 0}] [lmap register $eco_registers {lindex $register 0}]]
 set xs {}
 set ys {}
-foreach inst $cells {
+foreach cell_name $names {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+  if {$inst eq "NULL"} {
+    error "eco_shorts: no cell $cell_name in the layout"
+  }
   set box [$inst getBBox]
   lappend xs [$box xMin] [$box xMax]
   lappend ys [$box yMin] [$box yMax]
