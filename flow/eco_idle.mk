@@ -79,12 +79,15 @@ idle-checks:
 	bash tests/four_state.sh $(IDLE_SRC)/rtl
 
 # sign-off of the ECO: views, the own checks beside the whole run, whose
-# frozen check compares the layout with release 1.0.1's
+# frozen check compares the layout with release 1.0.1's; its flags follow
+# the release's unless given apart (signoff-all SIGNOFF_IDLE_FLAGS=--record
+# records the ECO's rows alone)
+SIGNOFF_IDLE_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-idle: eco-idle
 	$(MAKE) views BUILD=$(IDLE) FINAL=11_idle > $(IDLE)/views.log 2>&1 || { tail -n 20 $(IDLE)/views.log; exit 1; }
 	status=0; \
 	$(MAKE) idle-checks > $(IDLE)/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/u3a_idle.toml -j $(SIGNOFF_CORES) -D build=$(IDLE) -D released=$(BUILD) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(SIGNOFF) run signoff/u3a_idle.toml -j $(SIGNOFF_CORES) -D build=$(IDLE) -D released=$(BUILD) $(SIGNOFF_IDLE_FLAGS) || status=$$?; \
 	wait $$own || status=1; \
 	grep -E 'PASS|FAIL|Error|Stop' $(IDLE)/own_checks.log; \
 	exit $$status
