@@ -12,7 +12,7 @@ IDLE_PATCHES := eco/idle.rtl.patch eco/idle.tb.patch
 IDLE_REGISTERS := clock_unit.idle_next_reg clock_unit.pb_en_next_reg
 IDLE_NETS := clock_unit.wake clock_unit.idle_request
 
-.PHONY: eco-idle signoff-idle idle-checks signoff-all bench-idle
+.PHONY: eco-idle signoff-idle idle-checks signoff-all bench-idle idle-picture
 
 $(IDLE)/0_src.inputs: FORCE | build
 	$(call inputs,design.json $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.sv) $(IDLE_PATCHES))
@@ -100,3 +100,8 @@ signoff-all:
 # the patched copy's bench, for CI
 bench-idle: $(IDLE_SRC)/design.json
 	$(SIGNOFF) run signoff/u3a_idle.toml -j 6 -D build=$(IDLE) --only lock,design,bench --out build/signoff/u3a_idle-bench
+
+# picture of the ECO's area in its routed layout, for the run record
+idle-picture:
+	klayout -zz -rd gds=$(IDLE)/11_idle.gds -rd report=$(IDLE)/11_1_edit.rpt \
+	  -rd png=$(IDLE)/11_idle_eco.png -r flow/eco_picture.py

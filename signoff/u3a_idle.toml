@@ -117,10 +117,12 @@ max = 16
 figure = "cells_removed"
 max = 4
 
-# The new cells sit under wires routed before them, and the nets that short
-# to them, with the partners of the spacing markers that their route leaves,
-# are routed again: 52 nets in all in the ECO's route report, where the first
-# goal of 40 counted the patch's own nets alone.
+# Set before run R24 from its route report, after R23's new cells shorted to
+# wires routed before them: the patch's own nets and those that the shorts
+# and their spacing markers sent back to the router, 52 in all, where the
+# first goal of 40 counted the patch's own nets alone. Sign-off also counts
+# the nets of removed cells (R24: 52 routed and 4 removed, 56). Since R26
+# the new cells take sites clear of the held wires, and 36 are rerouted.
 [[goal]]
 figure = "nets_rerouted"
 max = 52
