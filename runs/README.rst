@@ -258,3 +258,23 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,717 (cells)
      - SIGNOFF FAIL (mutants 25 of 30, nets rerouted 56 against 52), both then listed as pending; every own check passes; the layout of release 1.1
+   * - `R25 <R25_clean_rebuild.rst>`_
+     - ``545dd04``, clean checkout
+     - ``make signoff-all`` to ``10_eco``, stopped in the release's sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.0.1's ``10_eco.odb`` is rebuilt byte for byte from a clean checkout
+   * - `R26 <R26_idle_eco_clear_sites.rst>`_
+     - ``33e9ca4``, on R22's build
+     - functional ECO on ``10_eco`` with the new cells on clear sites, two routes, views, whole sign-off with ``--record``
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43 (release's global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,717 (cells)
+     - SIGNOFF FAIL only on the stale pending row of nets rerouted (36 against 52, row removed in ``1f549da``); mutants 25 of 30 open; every own check passes
