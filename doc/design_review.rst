@@ -324,7 +324,7 @@ run yet" exists only as a requirement of the specification at this point.
        ``wake`` falls.
      - ``idle`` run with the configuration read sweep, failing on the
        release RTL with the busy flag change and passing with it on the
-       release 1.1 RTL; run R23
+       release 1.1 RTL; run R23, and on release 1.1's netlist in run R27
    * - N
      - A configuration read that arrives in idle wakes the clocks, but
        between the control queue and the reply queue the request is in
@@ -339,4 +339,4 @@ run yet" exists only as a requirement of the specification at this point.
        idle to three CLK_TP cycles and one CLK_LL cycle after a running
        adapter's.
      - ``idle`` run (reply latency equal to the running adapter's at every
-       phase); run R23
+       phase); run R23, and on release 1.1's netlist in run R27

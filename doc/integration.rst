@@ -708,7 +708,7 @@ and the free-running CLK_TP branch with its registers and the CLK_LL tree
 make up most of the rest. In the workload the register files take 72% of
 the power.
 
-On release 1.1's layout (run R24) idle takes 3.948 against 50.668 mW,
+On release 1.1's layout (run R27) idle takes 3.948 against 50.669 mW,
 7.8% as before, since the ECO adds 16 cells. Nothing changes at the ports
 but the timing of a configuration reply in idle, which now leaves as soon
 as it would from a running adapter.

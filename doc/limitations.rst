@@ -17,7 +17,8 @@ answered 8 to 14 CLK_TP cycles later than from a running adapter, because
 the gates close again while the request is inside the configuration unit
 (``idle`` run with the configuration read sweeps, on the release RTL).
 Release 1.1 mends both as an ECO (design review, rows L and N). Its
-layout passes every check but the two in ``signoff/pending`` (run R24).
+layout passes every check but the mutants, the one item in
+``signoff/pending`` (run R27).
 
 Release 1.1's changed registers and the nets that its patch changes are
 listed by hand in ``flow/eco_idle.mk``, because ABC maps every module
@@ -32,14 +33,19 @@ configuration unit's serving condition stuck at 1) was proved redundant
 by k-induction with SymbiYosys on the configuration unit alone
 (``read_valid & read_transport`` implies ``~transport_valid``), in a
 scratch check that is not part of the repository. The patched copy then reads 25 of 30 mutants against the bar
-of 26 (runs R23 and R24), and sign-off's own proofs decided no survivor,
-also with ``patience = 5``.
+of 26 (runs R23, R24, R26 and R27), and sign-off's own proofs decided no
+survivor, also with ``patience = 5``: they stop at their limit of 8
+frames. That mutant 2 changes no output on the patched copy is argued
+(``signoff/pending``) and was not proved.
 
-Release 1.1's route takes the nets whose wires cross the new flops again,
-since a flop's shapes reach M2 and the ECO's route holds every other wire
-as it is. Each spacing marker between a rerouted net and a held wire
-reroutes both, so the markers moved across the block for seven routes
-(R24), and the ECO rerouted 56 nets against its goal of 52.
+Release 1.1's new cells take the nearest site that is clear of the held
+wires on M1, V1 and M2 and keeps a V1 or V2 exit for each pin (run R26).
+The clearances are a track pitch along a layer and the minimum spacing
+across it, not the deck's full rule set, so a spacing marker can still
+follow the first route (R26 and R27: one corner spacing marker, rerouted
+in a second route), and the shorts check after each route stays. The
+second new flop stands 8.4 um from its neighbour, since nearer sites lie
+under held M2 wires.
 
 The CRC functions of the hub receiver and transmitter moved into the CRC
 package as parallel forms. The encapsulator and decapsulator were proved

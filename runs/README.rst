@@ -278,3 +278,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,717 (cells)
      - SIGNOFF FAIL only on the stale pending row of nets rerouted (36 against 52, row removed in ``1f549da``); mutants 25 of 30 open; every own check passes
+   * - `R27 <R27_release_1_1_one_call.rst>`_
+     - ``1f549da``, clean checkout
+     - one ``make signoff-all``: release 1.0.1 to ``10_eco`` and its sign-off, the idle ECO, views, whole sign-off of ``signoff/u3a_idle.toml`` with ``--record``
+     - +4.0 (SS, extracted)
+     - 0
+     - +3.2 (FF, both modes)
+     - 43 (release's global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,717 (cells)
+     - release 1.0.1 SIGNOFF PASS again; release 1.1 SIGNOFF OPEN with the mutants (25 of 30) the one open item; goals met (36 nets against 52); every own check passes; the layout of release 1.1

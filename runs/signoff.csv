@@ -39,11 +39,11 @@ u3a_idle,core_area_um2,18662.4
 u3a_idle,die_area_um2,19894.1
 u3a_idle,excepted_endpoints,228
 u3a_idle,exceptions,8
-u3a_idle,hold_slack_ns,0.003169
+u3a_idle,hold_slack_ns,0.003163
 u3a_idle,max_delays_ns,10.8889
 u3a_idle,period_ns,0.888889
-u3a_idle,power_mw,66.0087
-u3a_idle,setup_slack_ns,0.003481
+u3a_idle,power_mw,66.0094
+u3a_idle,setup_slack_ns,0.004016
 u3a_idle,synth_cells,44257
 u3a_idle,timed_endpoints,39561
-u3a_idle,wire_length_um,390841
+u3a_idle,wire_length_um,390872

@@ -105,20 +105,29 @@ clone of `b507a8a` with an empty HOME returned 0 (make ci 1,101 s).
 Release 1.1 is a functional ECO on release 1.0.1's routed block
 ([doc/release_1.1.rst](doc/release_1.1.rst)), so that idle never closes
 the clock gates on stale inputs. Its RTL and bench changes are patches in
-`eco/`, and `make signoff-all` builds release 1.0.1 and then the ECO. Run
-R24 ([runs/R24_idle_eco.rst](runs/R24_idle_eco.rst)), with the ECO
-scripts of `c6d15bd` on R22's build, added 16 cells, removed 4 and moved
-none. Its layout is not signed off: `signoff/u3a_idle.toml` passes
-routing, LVS, timing (+3.5 ps setup at SS, +3.2 ps hold at FF),
-equivalence with the patched RTL and the frozen table, and every own check
-passes, but two items stand in `signoff/pending`: the patched copy's
-mutants read 25 of 30 against 26, because the patch leaves mutant 2 with
-no effect at the ports, and the ECO rerouted 56 nets against its goal of
-52. The bench's idle run now sweeps configuration reads around the idle
-request; it fails on the release RTL (replies 8 to 14 CLK_TP cycles late,
-and a reply cut with the busy flag change) and passes on the patched copy. `.ci/run` on a clean clone of `418b048`
-with an empty HOME returned 0 (make ci 731 s), the patched copy's bench
-included.
+`eco/`, and `make signoff-all` builds release 1.0.1 and then the ECO. Its
+layout is that of run R27
+([runs/R27_release_1_1_one_call.rst](runs/R27_release_1_1_one_call.rst)):
+one `make signoff-all` from an empty build folder on a clean checkout of
+`1f549da`, 2 h 00 min. It rebuilt release 1.0.1's `10_eco` byte for byte
+(SIGNOFF PASS u3a, 30 checks, every own check passing), then added 16
+cells, removed 4, moved none and rerouted 36 nets (goal 52). The new cells
+take sites clear of the held wires (`flow/eco_idle.tcl`), where run R24's
+first placement needed seven routes and 56 rerouted nets. The ECO's
+`11_idle` is equal, byte for byte, to run R26's on R22's build.
+
+Release 1.1 is not signed off: `signoff/u3a_idle.toml` ends SIGNOFF OPEN
+with 28 checks passed and one item in `signoff/pending`, the patched
+copy's mutants at 25 of 30 against 26. The patch leaves mutant 2 with no
+effect at the ports; that is argued, not proved, and sign-off's own proofs
+decide no survivor. Routing, DRC, LVS, timing (+4.0 ps setup at SS, +3.2
+ps hold at FF), equivalence with the patched RTL, the frozen table, the
+goals and every own check pass (idle 7.8%, 3.948 against 50.669 mW). The
+bench's idle run now sweeps configuration reads around the idle request.
+It fails on the release RTL (replies 8 to 14 CLK_TP cycles late, and a
+reply cut with the busy flag change) and passes on the patched copy.
+`.ci/run` on a clean clone of `1f549da` with an empty HOME returned 0
+(make ci 694 s), the patched copy's bench included.
 
 Known weaknesses that fail no check are listed in
 [doc/limitations.rst](doc/limitations.rst).
