@@ -313,6 +313,14 @@ proc index_cells {block} {
   return $index
 }
 
+# a master's box in a row of the given orientation: {x1 y1 x2 y2}
+proc row_box {box height orient} {
+  if {$orient eq "MX"} {
+    return [list [$box xMin] [expr {$height - [$box yMax]}] [$box xMax] [expr {$height - [$box yMin]}]]
+  }
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # a master's shapes on the cell layers, in a row of the given orientation
 proc master_shapes {master orient} {
   global cell_layers
@@ -327,11 +335,7 @@ proc master_shapes {master orient} {
   foreach box $boxes {
     set layer [[$box getTechLayer] getName]
     if {$layer ni $cell_layers} continue
-    if {$orient eq "MX"} {
-      lappend shapes [list $layer [$box xMin] [expr {$height - [$box yMax]}] [$box xMax] [expr {$height - [$box yMin]}]]
-    } else {
-      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    lappend shapes [list $layer {*}[row_box $box $height $orient]]
   }
   return $shapes
 }
@@ -347,15 +351,7 @@ proc pin_exits {master orient} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [[$box getTechLayer] getName]
-        set x1 [$box xMin]
-        set x2 [$box xMax]
-        if {$orient eq "MX"} {
-          set y1 [expr {$height - [$box yMax]}]
-          set y2 [expr {$height - [$box yMin]}]
-        } else {
-          set y1 [$box yMin]
-          set y2 [$box yMax]
-        }
+        lassign [row_box $box $height $orient] x1 y1 x2 y2
         if {$layer eq "M1"} {
           # V1 on an M2 track (9 + 36k from the row's edge) inside the pin
           for {set x [expr {$x1 + 9}]} {$x <= $x2 - 9} {incr x 18} {
@@ -459,14 +455,17 @@ proc place_clear {inst want_x want_y} {
   }
   set best {}
   set best_cost 1e30
+  set forms [dict create]
   foreach entry [lsort -integer -index 0 $rows] {
     lassign $entry dy row
     if {$dy >= $best_cost} break
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
     set orient [$row getOrient]
-    set shapes [master_shapes $master $orient]
-    set exits [pin_exits $master $orient]
+    if {![dict exists $forms $orient]} {
+      dict set forms $orient [list [master_shapes $master $orient] [pin_exits $master $orient]]
+    }
+    lassign [dict get $forms $orient] shapes exits
     set index [row_index [$box yMin]]
     set start [expr {[$box xMin] + round(double($want_x - [$box xMin]) / $site) * $site}]
     for {set step 0} {$step * $site + $dy < $best_cost && $step * $site <= 40000} {incr step} {
@@ -495,29 +494,21 @@ proc place_clear {inst want_x want_y} {
   return [list $x $y]
 }
 
-foreach inst $added {
-  $inst setPlacementStatus NONE
-}
 set wire_index [index_wires $block]
 set cell_index [index_cells $block]
 
 # the flops beside their neighbour, then each new gate among the placed cells
 # that it connects; a gate that connects only new gates waits for them
+set chosen [dict create]
 foreach register $eco_registers {
   lassign $register name master neighbour_name
   set location [[$block findInst [db_name $neighbour_name]] getLocation]
-  place_clear [$block findInst [db_name $name]] {*}$location
+  dict set chosen [db_name $name] [place_clear [$block findInst [db_name $name]] {*}$location]
 }
 set placed [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] || $inst ni $logic} {
     dict set placed [$inst getName] 1
-  }
-}
-set chosen [dict create]
-foreach inst $added {
-  if {$inst ni $logic} {
-    dict set chosen [$inst getName] [$inst getLocation]
   }
 }
 set waiting $logic
@@ -541,9 +532,9 @@ while {[llength $waiting]} {
       }
     }
     if {$count} {
-      set box [[$inst getMaster] getWidth]
-      dict set chosen [$inst getName] [place_clear $inst [expr {$x / $count - $box / 2}] \
-        [expr {$y / $count - [[$inst getMaster] getHeight] / 2}]]
+      set master [$inst getMaster]
+      dict set chosen [$inst getName] [place_clear $inst [expr {$x / $count - [$master getWidth] / 2}] \
+        [expr {$y / $count - [$master getHeight] / 2}]]
       dict set placed [$inst getName] 1
     } else {
       lappend still $inst

@@ -6,7 +6,7 @@
 import re
 import pya
 
-pattern = re.compile(r"^placed \S+ \((\S+)\) at ([0-9.]+) ([0-9.]+) (\S+),")
+pattern = re.compile(r"^placed \S+ \((\S+)\) at ([0-9.]+) ([0-9.]+) \S+,")
 places = []
 with open(report) as lines:
     for line in lines:
