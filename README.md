@@ -115,6 +115,10 @@ cells, removed 4, moved none and rerouted 36 nets (goal 52). The new cells
 take sites clear of the held wires (`flow/eco_idle.tcl`), where run R24's
 first placement needed seven routes and 56 rerouted nets. The ECO's
 `11_idle` is equal, byte for byte, to run R26's on R22's build.
+After R27, `24639ab` tidies `flow/eco_idle.tcl` (one mirror transform,
+shapes computed once per row orientation). Its edit on R27's `10_eco`
+writes the same report, chain listing and database as `1f549da`'s, and no
+whole run has used it.
 
 Release 1.1 is not signed off: `signoff/u3a_idle.toml` ends SIGNOFF OPEN
 with 28 checks passed and one item in `signoff/pending`, the patched
