@@ -16,7 +16,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 MODELS := $(wildcard tb/models/*.sv)
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: all lint bench verify synth floorplan pdn place early check-floorplan ci model FORCE
+.PHONY: all lint bench verify synth floorplan pdn place early check-floorplan check-spares spares-picture ci model FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -94,11 +94,21 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs | $(LIB_DIR)/.unpacked
 place: $(BUILD)/4_place.odb
 
 # checks before routing
-early: $(BUILD)/4_place.odb
+early: $(BUILD)/5_spares.odb
 	$(SIGNOFF) run signoff/u3a.toml --early $<
 
-check-floorplan: $(BUILD)/4_place.odb
+check-floorplan: $(BUILD)/4_place.odb $(BUILD)/5_spares.odb
 	$(OPENROAD_RUN) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-spares
+
+# spare cells against the plan, on the spare stage's database or DATABASE;
+# it builds nothing, so a missing database fails the check
+check-spares:
+	$(OPENROAD_RUN) -log $(BUILD)/check_spares.log flow/check_spares.tcl
+
+# picture of the spares for the run record
+spares-picture:
+	klayout -zz -rd cells=$(BUILD)/5_spares.cells -rd png=$(BUILD)/5_spares.png -r flow/spare_picture.py
 
 ci: verify bench-idle place early check-floorplan
 

@@ -577,6 +577,64 @@ A full load of the longest chain takes 659 SCAN_CLK cycles. ``make
 scan-shift`` shifts 64 bits through every chain of the final netlist and
 compares them (R19: 16 chains, 723 cycles, pass).
 
+Spare cells
+-----------
+
+From release 1.2 the block carries clusters of spare cells in the base
+layers, so that a fix after the base masks changes metal and vias only
+(Specification, section Spare cells). Each cluster holds two SDFHx1 scan
+flops, four INVx1, one BUFx2, two NAND2x1, two NOR2x1, one NAND3x1, one
+NOR3x1, one each of AO21x1, OA21x2, AOI21x1, OAI21x1, AO22x1, OA22x2,
+AOI22x1 and OAI22x1, one XOR2x2 and one XNOR2x2, all RVT, with a TIELOx1
+and a TIEHIx1 that tie its inputs.
+
+The clusters stand on a checkerboard of 15.12 um in the middle band and
+the row ends, with one more at the control registers of the clock unit,
+the link-state engine, the configuration unit and each header buffer.
+Every point of the core outside the macros and their pin channels lies
+within 17 um of a spare of every kind. None stands in a macro halo, in a
+pin channel or on the sites under an M5 strap. ``build/u3a/5_spares.rpt``
+lists each cluster with its centre, area and tie loads, and
+``build/u3a/5_spares.cells`` the place of each spare.
+
+.. list-table:: Spare names
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Spare cell
+     - ``spare_NN_KIND_n`` (``spare_07_NAND2x1_1``)
+   * - Tie cells
+     - ``spare_NN_tielo``, ``spare_NN_tiehi``
+   * - Tie nets
+     - ``spare_NN_lo``, ``spare_NN_hi``
+
+Inputs of the NOR, OR-AND and XOR kinds are on the high tie and all other
+inputs on the low tie, the flops' CLK, D, SI and SE among them. Outputs
+are open. Every spare is fixed, and the gates, the ties and the tie nets
+are marked do-not-touch, so that the flow's buffering, sizing and repair
+leave them alone. The flops are not marked, because the clock tree
+builder stops at a marked flop.
+
+An ECO takes a spare into use in the layout database as follows:
+
+1. Clear the do-not-touch mark of the spare and of the tie nets that its
+   inputs are on. OpenDB refuses to disconnect a pin from a marked net.
+2. Disconnect the inputs from the tie nets, and connect the inputs and the
+   output to the fix's nets. A tie net whose last load is taken keeps its
+   tie cell, which then drives nothing.
+3. For a flop, connect CLK to the clock leaf net of the registers that it
+   joins, SE to the ``scan_en`` net of a neighbouring chain flop, and
+   splice SI and QN into that chain. A flop left out of the chains costs
+   its own stuck-at faults only.
+4. Remove the wires of every changed net and route those nets alone,
+   holding all other wiring, then fill and extract again. Cells, fill and
+   the layers below M1 stay as they are.
+
+The netlist names the spares, so a comparison of the ECO's netlist with
+the base netlist shows the rewired spares as changed connections and no
+added cell.
+
 Power and IR drop
 -----------------
 

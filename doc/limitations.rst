@@ -140,14 +140,21 @@ argument.
 Hand-off views
 --------------
 
-The Liberty models carry the functional mode only. The scan ports get no
-arcs, and the context constraints put no constraint on the reset pins.
-The output tables are matched to the flat block at the 5 fF load of the
-constraints, and their slope is the one that ``write_timing_model``
-writes. ``write_timing_model`` changes the timing of later commands in
-its session, so ``flow/views.tcl`` measures before it writes. The mode
-constraints in the views source the sign-off command's SDC helpers, so
-the level above needs them too.
+Since release 1.0.1 the views carry a timing model of each mode. The
+shift-mode model gives setup and hold at ``scan_in`` and ``scan_en`` and
+clock-to-output at ``scan_out`` on ``scan_clk``. The constraints in the
+views are standalone, with every clock, latency reference and port delay
+written as a number, and ``flow/views_sdc.tcl`` stops on any command that
+would still need the sign-off command's SDC helpers (Chip integration,
+section Standalone constraints). The flow's own mode constraints in
+``constraints/`` still use the helpers and are not part of the views.
+
+The reset pins have no arc in either model, and the context constraints
+put no constraint on them. The output tables are matched to the flat
+block at the 5 fF load of the constraints, and their slope is the one
+that ``write_timing_model`` writes. ``write_timing_model`` changes the
+timing of later commands in its session, so ``flow/views.tcl`` measures
+before it writes.
 
 The IR-drop figure rests on the register files' typical Liberty power,
 54.4 mW for the 16 macros, which is more than the 16 mW that the

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/database.tcl
 
-load_design $build/5_scan.odb
+load_design $build/5_spares.odb
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -5,8 +5,8 @@ TIMING := flow/timing.tcl constraints/u3a.func.sdc
 STA ?= sta
 SHIFT_SDC := constraints/u3a.shift.sdc constraints/u3a.scan.sdc
 
-.PHONY: scan cts grt route finish eco views signoff check-clocks check-slvt \
-  check-utilization scan-shift four-state idle-power check-model check-sdc rc-fit post-place-checks
+.PHONY: scan spares cts grt route finish eco views signoff check-clocks check-slvt \
+  check-utilization scan-shift four-state idle-power check-model check-sdc rc-fit check-spares-final post-place-checks
 
 # scan chains
 $(BUILD)/5_scan.inputs: $(BUILD)/4_place.odb FORCE
@@ -17,10 +17,19 @@ $(BUILD)/5_scan.odb: $(BUILD)/5_scan.inputs | $(LIB_DIR)/.unpacked
 
 scan: $(BUILD)/5_scan.odb
 
+# spare cells on free sites, tied and fixed (Specification, section Spare cells)
+$(BUILD)/5_spares.inputs: $(BUILD)/5_scan.odb FORCE
+	$(call inputs,$< flow/spares.tcl flow/database.tcl flow/libraries.tcl)
+
+$(BUILD)/5_spares.odb: $(BUILD)/5_spares.inputs | $(LIB_DIR)/.unpacked
+	$(OPENROAD_RUN) -log $(BUILD)/5_spares.log flow/spares.tcl
+
+spares: $(BUILD)/5_spares.odb
+
 # clock trees, then setup and hold at the slow corner. The tree session orders
 # each chain's flops again along the tree and writes the chains as they then
 # stand to 6_1_cts.chains.
-$(BUILD)/6_cts.inputs: $(BUILD)/5_scan.odb FORCE
+$(BUILD)/6_cts.inputs: $(BUILD)/5_spares.odb FORCE
 	$(call inputs,$< flow/cts.tcl flow/database.tcl flow/repair.tcl $(TIMING))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.inputs
@@ -148,7 +157,11 @@ rc-fit:
 	  || { rm -f $(BUILD)/rc_fit.rpt; exit 1; }
 	cat $(BUILD)/rc_fit.rpt
 
-post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model check-sdc rc-fit
+# the spares as the later stages left them: fixed, tied, marked and in place
+check-spares-final:
+	DATABASE=$(FINAL) $(OPENROAD_RUN) -log $(BUILD)/check_spares.final.log flow/check_spares.tcl
+
+post-place-checks: check-clocks check-slvt check-utilization scan-shift four-state idle-power check-model check-sdc rc-fit check-spares-final
 
 # hand-off views of $(FINAL): abstract LEF, Liberty per mode and corner
 # (one session each, late and early), netlist, SPEF, standalone constraints

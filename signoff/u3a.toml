@@ -147,6 +147,14 @@ command = "make views check-model FINAL=10_eco"
 says = "MODEL FAIL"
 needs = ["$build/10_eco.odb", "$build/10_eco.gds", "$build/10_eco.ss.spef", "$build/10_eco.tt.spef", "$build/10_eco.ff.spef"]
 
+# spare flop in a pin channel, spare inverter taken out
+[[fault]]
+name = "spare_moved"
+build = "openroad -no_init -no_splash -exit tests/cases/spare_moved.tcl"
+command = "make check-spares"
+says = "SPARES FAIL"
+needs = ["$build/5_spares.odb"]
+
 # standalone constraints with one port delay changed
 [[fault]]
 name = "standalone_delay_changed"
