@@ -609,9 +609,9 @@ lists each cluster with its centre, area and tie loads, and
    * - Tie nets
      - ``spare_NN_lo``, ``spare_NN_hi``
 
-Inputs of the NOR, OR-AND and XOR kinds are on the high tie and all other
-inputs on the low tie, the flops' CLK, D, SI and SE among them. Outputs
-are open. Every spare is fixed, and the gates, the ties and the tie nets
+Inputs of the NOR, XOR and XNOR gates, AO21, AOI21, AOI22 and OAI22 are
+on the high tie, and all other inputs on the low tie, the flops' CLK, D,
+SI and SE among them. Outputs are open. Every spare is fixed, and the gates, the ties and the tie nets
 are marked do-not-touch, so that the flow's buffering, sizing and repair
 leave them alone. The flops are not marked, because the clock tree
 builder stops at a marked flop.
@@ -627,9 +627,15 @@ An ECO takes a spare into use in the layout database as follows:
    joins, SE to the ``scan_en`` net of a neighbouring chain flop, and
    splice SI and QN into that chain. A flop left out of the chains costs
    its own stuck-at faults only.
-4. Remove the wires of every changed net and route those nets alone,
+4. Disconnect every cell that the fix leaves without a load, tie its
+   inputs to the nearest cluster's ties as a spare's are, and mark it
+   do-not-touch. It stays in the base layers as a spare of its kind.
+5. Remove the wires of every changed net and route those nets alone,
    holding all other wiring, then fill and extract again. Cells, fill and
    the layers below M1 stay as they are.
+
+SDFHx1 has no reset, so a flop taken into use that needs one gets it from
+spare gates.
 
 The netlist names the spares, so a comparison of the ECO's netlist with
 the base netlist shows the rewired spares as changed connections and no

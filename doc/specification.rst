@@ -568,7 +568,8 @@ Spare cells
 From release 1.2 the block carries spare cells in the base layers, so that
 a fix found after the base masks are made changes metal and vias only. The
 spare stage (``flow/spares.tcl``) runs after the chains are stitched and
-before the clock trees; ``make check-spares`` holds its result to this plan.
+before the clock trees, and ``make check-spares`` holds its result to this
+section.
 
 Mix. Release 1.1's idle fix synthesised to two scan flops (SDFHx1) and 14
 gates: four INVx1, two BUFx2, two AND4x1, and one each of NAND2x1, NOR3x1,
@@ -601,12 +602,12 @@ drive of the block's allowed cells:
    * - NOR2x1, NOR3x1
      - 2, 1
      - high
-   * - AO21x1, AOI21x1, AO22x1, AOI22x1
-     - 1 each
-     - low
-   * - OA21x2, OAI21x1, OA22x2, OAI22x1
+   * - AO21x1, AOI21x1, AOI22x1, OAI22x1
      - 1 each
      - high
+   * - OA21x2, OAI21x1, AO22x1, OA22x2
+     - 1 each
+     - low
    * - XOR2x2, XNOR2x2
      - 1 each
      - high
@@ -621,39 +622,42 @@ XNOR2x2: an AND4 is NOR2 of two NAND2, or NOR2 of a NAND3 and an inverted
 fourth input; OR3 is NOR3 and an inverter; AOI211 is NOR2 of an AO21 and
 its fourth input.
 
-Reach. The figures are the kit's slow-corner Liberty at 20 ps input slew
-and the flow's wire RC (0.15 to 0.18 fF/um on M2 to M4, ``flow/timing.tcl``):
+Reach. The figures are the kit's Liberty at 20 ps input slew and the
+flow's wire RC (0.15 to 0.18 fF/um on M2 to M4, ``flow/timing.tcl``):
 
-* A new flop joins a CLK_TP leaf. Its branch of d um adds 0.17 d fF to
-  the leaf, and the smallest tree buffer, BUFx4 in SLVT, takes 1.09 ps/fF,
-  so every sink of that leaf moves 0.185 ps/um later. The block has 3.2 ps
-  of hold and 4.0 ps of setup at its worst endpoints, which allows
-  17.3 um (hold binds) and 21.6 um. The reach is 17 um.
-* A spare gate at 17 um from the logic that it mends puts two wires of
-  17 um into the path. An x1 RVT gate takes 6.4 ps/fF (INVx1, NAND2x1,
-  AO21x1), 1.09 ps/um of wire, so the wires cost about 37 ps and the gate
-  20 to 33 ps: 60 to 70 ps, about 8% of the CLK_TP period. A path with
-  that slack takes a spare at full reach. A path as near its limit as the
-  block's worst (4 ps) takes none; a fix there needs a stronger cell,
-  which a metal-only change cannot give.
+* A new flop joins a CLK_TP leaf. Its branch of d um and its clock pin
+  add 0.17 d fF and 0.45 fF (SS) to the leaf, so every sink of that leaf
+  moves later. Behind the smallest tree buffer, BUFx4 in SLVT, that is
+  0.185 d + 0.49 ps at SS (1.09 ps/fF) and 0.091 d + 0.28 ps at FF
+  (0.54 ps/fF). Paths launched from the leaf have 4.0 ps of setup at SS
+  at worst, which allows 19.0 um, and paths captured on it have 3.2 ps of
+  hold at FF, which allows 32 um. The reach is 19 um.
+* A spare gate at 19 um from the logic that it mends puts two wires of
+  19 um into the path. An x1 RVT gate takes 6.4 ps/fF at SS (INVx1,
+  NAND2x1, AO21x1), 1.09 ps/um of wire, so the wires cost about 41 ps and
+  the gate 20 to 33 ps: 61 to 74 ps, about 8% of the CLK_TP period. A
+  path with that slack takes a spare at full reach, and a fix of several
+  levels pays this for each level that it draws from a farther cluster.
+  A path as near its limit as the block's worst (4 ps) takes none; a fix
+  there needs a stronger cell, which a metal-only change cannot give.
 
 Clusters. Centres stand on a checkerboard of 15.12 um, the corners of
 15.12 um squares whose index sum is even, so that every point lies within
-15.12 um (Manhattan) of a centre and a cluster's own spread of about 2 um
-stays inside the reach. A centre that falls in a macro, its halo or its
-channel moves to the nearest free site, unless another centre stands
-within half the pitch of it; then every point of the core outside the
-macros and channels, sampled every 2.16 um, that no centre reaches gets
-the centre within the pitch of it that reaches the most such points. The
-control units get a cluster more at the middle of their control
-registers: the clock unit, with its free-running CLK_TP leaves, the
+15.12 um (Manhattan) of a centre, and a cluster's own spread, about 2 um
+and at most 6 um, stays inside the reach. A centre that falls in a macro,
+its halo or its channel moves to the nearest free site, unless another
+centre stands within half the pitch of it. Every point of the core
+outside the macros and channels, sampled every 2.16 um, that no centre
+reaches then gets the centre within the pitch of it that reaches the most
+such points. The control units get one cluster more at the middle of
+their registers: the clock unit, with its free-running CLK_TP leaves, the
 link-state engine, the configuration unit, and the pointers and flags
 that run the retry of each header buffer. On the placed block this gives
-about 55 clusters, 1,375 cells and 168 um2, 2.4% of the standard-cell
-area at placement (the run records give each run's figures). The usual
-range for a block of this size is 1 to 3%; this block sits high in it
-because the macro rows cut the core into a middle band and row ends, which
-need more clusters for the same reach than an open core.
+55 clusters, 1,375 cells and 168 um2, 2.4% of the standard-cell area at
+placement (the run records give each run's figures). The usual range for
+a block of this size is 1 to 3%. This block sits high in it because the
+macro rows cut the core into a middle band and row ends, which need more
+clusters for the same reach than an open core.
 
 Keep-outs. No spare stands in a macro's halo, in the 10.8 um pin channel
 west of a macro column, or on the sites under an M5 strap (with one site
@@ -665,21 +669,24 @@ the far end of a macro row.
 Sites. Each cell takes the free run of sites nearest its cluster's centre,
 flops first, in its row's orientation; no placed cell moves.
 
-Connections. Each cluster has one TIELOx1 and one TIEHIx1. Inputs of the
-kinds whose pull-up is a series stack (NOR, OR-AND and their inverting
-forms) and of the XOR gates go to the high tie, all other inputs to the
-low tie, so that the series stacks are off. A tie net's load, its pins
-and a spanning tree's wire over them, stays under 75% of the tie cell's
-46.08 fF; the stage stops otherwise. Outputs stay open. Cells are named
-``spare_NN_KIND_n``, the ties ``spare_NN_tielo`` and ``spare_NN_tiehi``,
-their nets ``spare_NN_lo`` and ``spare_NN_hi``. Every spare is fixed;
-gates, ties and tie nets are marked do-not-touch, so that buffering,
-sizing and repair leave them alone. Flops are not marked, since the tree
-builder stops at a marked flop; with clock, data and scan pins on a tie
-nothing times them or repairs them. The spares are out of the chains (the
-stage runs after stitching and their scan inputs are tied), out of the
-clock trees (their clocks are tied) and out of the fillers' sites (which
-fill only free sites).
+Connections. Each cluster has one TIELOx1 and one TIEHIx1. Each kind's
+inputs go to the tie at which the kit's typical Liberty gives the lower
+leakage with all inputs alike, except the flops, inverters, AO22 and
+OA22, which stay on the low tie so that the two ties carry like loads
+(they leak 107, 4, 9 and 12 pW more so). The tie cells have no
+capacitance limit in the kit's Liberty, so a tie net's load, its pins and
+a spanning tree's wire over them, is held under 75% of 46.08 fF, the limit
+of the kit's x1 gates, and the stage stops otherwise. Outputs stay open.
+Cells are named ``spare_NN_KIND_n``, the ties ``spare_NN_tielo`` and
+``spare_NN_tiehi``, their nets ``spare_NN_lo`` and ``spare_NN_hi``. Every
+spare is fixed. Gates, ties and tie nets are marked do-not-touch, so that
+buffering, sizing and repair leave them alone. Flops are not marked,
+since the tree builder stops at a marked flop; with clock, data and scan
+pins on a tie, nothing times them or repairs them. The spares are out of
+the chains (the stage runs after stitching and their scan inputs are
+tied), out of the clock trees (their clocks are tied) and out of the
+fillers' sites (which fill only free sites). SDFHx1 has no reset, so a
+flop taken into use that needs one gets it from spare gates.
 
 Taking a spare into use: disconnect its inputs from the tie nets, connect
 them and its output to the fix's nets, and route the changed nets; a flop

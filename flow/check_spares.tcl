@@ -1,8 +1,3 @@
-# Spare cells against the plan (Specification, section Spare cells)
-# Reads the database after the spare stage, or DATABASE from the build
-# folder, and judges count and mix, ties, keep-outs, marks and reach. The
-# figures of the plan are written here again, apart from the insertion
-# script, so that a change to either shows.
 set_thread_count 6
 set build $::env(BUILD_DIR)
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "5_spares"}]
@@ -28,15 +23,15 @@ proc middle {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the plan
+# the specification's figures, written apart from the spare stage
 set suffix _ASAP7_75t_R
 set mix {
   SDFHx1 2 INVx1 4 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1
   AO21x1 1 OA21x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 OA22x2 1 AOI22x1 1 OAI22x1 1
   XOR2x2 1 XNOR2x2 1 TIELOx1 1 TIEHIx1 1
 }
-set high_kinds {NOR2x1 NOR3x1 OA21x2 OAI21x1 OA22x2 OAI22x1 XOR2x2 XNOR2x2}
-set reach 17.0
+set high_kinds {NOR2x1 NOR3x1 AO21x1 AOI21x1 AOI22x1 OAI22x1 XOR2x2 XNOR2x2}
+set reach 19.0
 set control_units {
   clock_unit {clock_unit.*}
   link_state {link_state.*}
@@ -85,7 +80,7 @@ dict for {cluster cells} $clusters {
     set want [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
     set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
     if {$want != $have} {
-      lappend wrong "$cluster $kind $have (plan $want)"
+      lappend wrong "$cluster $kind $have (specified $want)"
     }
   }
 }
@@ -262,15 +257,15 @@ for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sam
 judge spare_reach [expr {[dict size $positions] > 0 && [um $worst] <= $reach}] \
   [format "every kind within %.2f um of %d points (at most %.1f), farthest %s" [um $worst] $points $reach $worst_at]
 
-# control units: within reach of the middle of each unit's control
-# registers, at least two clusters' worth of every kind
+# control units: within reach of the middle of each unit's registers, at
+# least two clusters' worth of every kind
 set wrong {}
 dict for {unit patterns} $control_units {
   set count 0
   set sx 0.0
   set sy 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
     set match 0
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
@@ -285,7 +280,7 @@ dict for {unit patterns} $control_units {
     incr count
   }
   if {!$count} {
-    lappend wrong "$unit has no cells"
+    lappend wrong "$unit has no registers"
     continue
   }
   set ux [expr {$sx / $count}]

@@ -1,12 +1,6 @@
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/database.tcl
 
-# Spare cells (Specification, section Spare cells)
-# Clusters of unused cells in the base layers, so that a late fix changes
-# metal and vias only. Each cluster is placed on free sites of the placed and
-# stitched block, its inputs on a tie cell of each level, its outputs open,
-# and it is fixed for the later stages.
-
 read_db $build/5_scan.odb
 
 set block [ord::get_db_block]
@@ -18,26 +12,23 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# the plan
-# A cluster's kinds and counts. The inputs of cells whose pull-up is a series
-# stack (NOR, OR-AND and their inverting forms) and of the XOR gates go to the
-# high tie, all other inputs, the flops' clock, data, scan input and scan
-# enable among them, to the low tie.
+# cluster
+# Each kind's inputs go to the tie at which the kit's typical Liberty gives
+# it the lower leakage, except the flops, inverters, AO22 and OA22, which
+# stay low so that the two ties carry like loads (they leak 107, 4, 9 and
+# 12 pW more so).
 set suffix _ASAP7_75t_R
 set mix {
   SDFHx1 2 INVx1 4 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1
   AO21x1 1 OA21x2 1 AOI21x1 1 OAI21x1 1 AO22x1 1 OA22x2 1 AOI22x1 1 OAI22x1 1
   XOR2x2 1 XNOR2x2 1
 }
-set high_kinds {NOR2x1 NOR3x1 OA21x2 OAI21x1 OA22x2 OAI22x1 XOR2x2 XNOR2x2}
-# checkerboard pitch: every point of the core lies within this Manhattan
-# distance of a cluster's centre, which leaves room for the cluster's own
-# spread inside the reach of 17 um
+set high_kinds {NOR2x1 NOR3x1 AO21x1 AOI21x1 AOI22x1 OAI22x1 XOR2x2 XNOR2x2}
+# checkerboard pitch, within the reach of 19 um less a cluster's spread
 set pitch 15.12
-set reach 17.0
-# units that get a cluster of their own at the middle of their control
-# registers, on top of the grid: the header buffers' pointers and flags, not
-# their data registers in the macros' channels
+# units with a cluster of their own at the middle of their registers: the
+# header buffers' pointers and flags, not their data registers in the
+# channels
 set control_units {
   clock_unit {clock_unit.*}
   link_state {link_state.*}
@@ -50,9 +41,11 @@ set control_units {
 set halo 1.08
 set channel 10.8
 set strap_margin 0.054
-# a tie net's load, its pins and the wire of a spanning tree over them, stays
-# under this share of the tie cell's maximum capacitance
+# A tie net's load, its pins and the wire of a spanning tree over them,
+# stays under 75% of 46.08 fF, the limit of the kit's x1 gates, since the
+# tie cells carry no limit of their own.
 set tie_share 0.75
+set tie_limit 46.08
 set wire_cap 0.173
 
 # rows as one line of sites per row height
@@ -223,12 +216,9 @@ proc nearest_sites {x y width} {
 }
 
 # cluster centres
-# A checkerboard of the given pitch (the corners of squares of the pitch
-# whose index sum is even), without the points in a macro, its halo or its
-# channel, and then a centre added at the free site nearest to each point of
-# the core outside the macros and channels, sampled every 2.16 um, that no
-# centre reaches; then one centre
-# at the middle of each control unit's registers.
+# The corners of the pitch's squares whose index sum is even, a point in a
+# macro or a channel moved to the nearest free site; then a centre for each
+# sampled point that none reaches; then one at each control unit.
 set centres {}
 set moved {}
 set step [dbu $pitch]
@@ -332,7 +322,7 @@ dict for {unit patterns} $control_units {
   set sx 0.0
   set sy 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [is_clock_gate $inst]} continue
     set match 0
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
@@ -347,7 +337,7 @@ dict for {unit patterns} $control_units {
     incr count
   }
   if {!$count} {
-    error "spares: unit $unit has no cells"
+    error "spares: unit $unit has no registers"
   }
   lappend centres [list [expr {round($sx / $count)}] [expr {round($sy / $count)}] $unit]
 }
@@ -364,16 +354,6 @@ set kinds [lsort -command {apply {{a b} {
   set wb [[[ord::get_db] findMaster $b$::suffix] getWidth]
   expr {$wa == $wb ? [string compare $a $b] : $wb - $wa}
 }}} [dict keys $mix]]
-# the tie cells' maximum capacitance, from the slow corner's Liberty
-set liberty [open [glob $::env(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_*.lib]]
-set text [read $liberty]
-close $liberty
-foreach {level cell} {lo TIELOx1 hi TIEHIx1} {
-  if {![regexp "cell \\(${cell}${suffix}\\).*?max_capacitance : (\[0-9.\]+);" $text -> tie_limit($level)]} {
-    error "spares: no max_capacitance for $cell in the slow corner's Liberty"
-  }
-}
-unset text
 set lo_master [[ord::get_db] findMaster TIELOx1$suffix]
 set hi_master [[ord::get_db] findMaster TIEHIx1$suffix]
 set report [open $build/5_spares.rpt w]
@@ -449,7 +429,7 @@ foreach centre $order {
   }
   lappend untouched $lo_net $hi_net
   foreach level {lo hi} {
-    set limit $tie_limit($level)
+    set limit $tie_limit
     if {$load($level) > $tie_share * $limit} {
       error [format "spares: %s's %s tie loads %.1f fF, over %.0f%% of its limit" $prefix $level $load($level) [expr {100 * $tie_share}]]
     }
@@ -476,7 +456,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "\n%d clusters, %d spare cells (ties included), %.1f um2, %.2f%% of the %.1f um2 of standard cells placed" \
   $index $total_cells $total_area [expr {100 * $total_area / $logic_area}] $logic_area]
-puts $report [format "largest tie load %.0f%% of the tie cell's maximum capacitance" [expr {100 * $max_tie_share}]]
+puts $report [format "largest tie load %.0f%% of %.2f fF" [expr {100 * $max_tie_share}] $tie_limit]
 close $report
 
 check_placement -verbose
