@@ -167,10 +167,11 @@ proc speed_capture_branches {block margin report} {
   set kept 0
   set misses [hold_misses $margin]
   set worst [worst_slack -min]
-  set path_ends [find_timing_paths -path_delay min -slack_max $margin \
-    -group_path_count 1000 -endpoint_path_count 1]
-  foreach path_end $path_ends {
-    set pin [get_property $path_end endpoint]
+  # A swap leaves earlier path ends dangling (an assertion in OpenSTA's
+  # property lookup, run R28), so their endpoints are taken first.
+  set pins [lmap path_end [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1] {get_property $path_end endpoint}]
+  foreach pin $pins {
     set name [get_full_name $pin]
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
     if {$iterm eq "NULL"} continue
