@@ -193,9 +193,12 @@ if {[llength $changed]} {
   # scratch layout
   # The checkpoint keeps the access points of the last detailed route, and
   # the router crashed writing them back once cells were taken out
-  # (dbITerm::setAccessPoint), so they are cleared first.
+  # (dbITerm::setAccessPoint), so they are cleared first. The spares' marks
+  # are cleared in the scratch copy alone, since OpenDB keeps a marked cell
+  # or net from being taken out or made special.
   set removed 0
   foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       $iterm clearPrefAccessPoints
     }
@@ -206,6 +209,7 @@ if {[llength $changed]} {
   }
   set held 0
   foreach net [$block getNets] {
+    $net setDoNotTouch 0
     if {[$net isSpecial] || [$net getName] in $changed} continue
     if {[$net getWire] ne "NULL"} {
       hold_as_special $net $window
