@@ -197,6 +197,9 @@ if {[llength $changed]} {
   # are cleared in the scratch copy alone, since OpenDB keeps a marked cell
   # or net from being taken out or made special.
   set removed 0
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -209,7 +212,6 @@ if {[llength $changed]} {
   }
   set held 0
   foreach net [$block getNets] {
-    $net setDoNotTouch 0
     if {[$net isSpecial] || [$net getName] in $changed} continue
     if {[$net getWire] ne "NULL"} {
       hold_as_special $net $window
