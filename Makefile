@@ -110,11 +110,11 @@ check-spares:
 spares-picture:
 	klayout -zz -rd cells=$(BUILD)/5_spares.cells -rd png=$(BUILD)/5_spares.png -r flow/spare_picture.py
 
-ci: verify bench-idle place early check-floorplan
+ci: verify bench-metal place early check-floorplan
 
 model:
 	bash model/run.sh
 
 # stages after placement and the project's own sign-off checks
 include flow/post_place.mk
-include flow/eco_idle.mk
+include flow/eco_metal.mk

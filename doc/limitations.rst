@@ -8,23 +8,24 @@ Each names the run or test where it was seen.
 Design
 ------
 
-In release 1.0.1, after a short packet from the router, the idle request
-can stay asserted for about two CLK_TP cycles while its inputs are stale,
-and the clock gates then close briefly. The margin is one CLK_TP cycle,
-and a transport receive busy flag that falls one cycle earlier cuts a
-configuration reply. A configuration read that arrives in idle is also
+In releases 1.0.1 and 1.2, after a short packet from the router, the idle
+request can stay asserted for about two CLK_TP cycles while its inputs are
+stale, and the clock gates then close briefly. The margin is one CLK_TP
+cycle, and a transport receive busy flag that falls one cycle earlier cuts
+a configuration reply. A configuration read that arrives in idle is also
 answered 8 to 14 CLK_TP cycles later than from a running adapter, because
 the gates close again while the request is inside the configuration unit
 (``idle`` run with the configuration read sweeps, on the release RTL).
-Release 1.1 mends both as an ECO (design review, rows L and N). Its
-layout passes every check but the mutants, the one item in
-``signoff/pending`` (run R27).
+Release 1.1 mends both as an ECO on release 1.0.1 (design review, rows L
+and N), with the patches in ``eco/``. Its layout passes every check but
+the mutants (run R27). Its scripts are those of commit ``1f549da``, which
+``make signoff-all`` rebuilds, and they are not on the main line.
 
-Release 1.1's changed registers and the nets that its patch changes are
-listed by hand in ``flow/eco_idle.mk``, because ABC maps every module
-again once the numbering of the design moves, and the two synthesis
-netlists cannot be compared gate by gate. Sign-off's equivalence check
-compares the ECO's layout with the patched netlist register by register.
+In release 1.1 the changed registers and the nets that its patch changes
+are listed by hand in its make file, because ABC maps every module again
+once the numbering of the design moves, and the two synthesis netlists
+cannot be compared gate by gate. Sign-off's equivalence check compares the
+ECO's layout with the patched netlist register by register.
 
 With release 1.1's patch, mutant 2 (transport receive's lane register
 reloaded in every CLK_TP cycle) changes no output, since its only effect
@@ -32,20 +33,19 @@ at the ports was the stale idle request. Mutant 29 (a term of the
 configuration unit's serving condition stuck at 1) was proved redundant
 by k-induction with SymbiYosys on the configuration unit alone
 (``read_valid & read_transport`` implies ``~transport_valid``), in a
-scratch check that is not part of the repository. The patched copy then reads 25 of 30 mutants against the bar
-of 26 (runs R23, R24, R26 and R27), and sign-off's own proofs decided no
-survivor, also with ``patience = 5``: they stop at their limit of 8
-frames. That mutant 2 changes no output on the patched copy is argued
-(``signoff/pending``) and was not proved.
+scratch check that is not part of the repository. The patched copy then
+reads 25 of 30 mutants against the bar of 26 (runs R23, R24, R26 and R27),
+and sign-off's own proofs decided no survivor, also with ``patience = 5``:
+they stop at their limit of 8 frames. That mutant 2 changes no output on
+the patched copy is argued and was not proved.
 
 Release 1.1's new cells take the nearest site that is clear of the held
 wires on M1, V1 and M2 and keeps a V1 or V2 exit for each pin (run R26).
 The clearances are a track pitch along a layer and the minimum spacing
 across it, not the deck's full rule set, so a spacing marker can still
 follow the first route (R26 and R27: one corner spacing marker, rerouted
-in a second route), and the shorts check after each route stays. The
-second new flop stands 8.4 um from its neighbour, since nearer sites lie
-under held M2 wires.
+in a second route). The second new flop stands 8.4 um from its
+neighbour, since nearer sites lie under held M2 wires.
 
 The CRC functions of the hub receiver and transmitter moved into the CRC
 package as parallel forms. The encapsulator and decapsulator were proved

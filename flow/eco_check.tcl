@@ -25,6 +25,7 @@ close $list
 # markers within 3 um of each changed net's cells
 set margin [expr {3 * $dbu}]
 set conflicts {}
+set places {}
 set index 0
 foreach net_name $changed {
   set net [$block findNet $net_name]
@@ -49,24 +50,53 @@ foreach net_name $changed {
       if {[llength $nets] == 2 && [regexp -nocase spacing $type]} {
         if {[lindex $nets 0] in $changed || [lindex $nets 1] in $changed} {
           dict set conflicts [lsort $nets] $type
+          set pending_pair [lsort $nets]
         }
       }
+    }
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer] \
+        && [info exists pending_pair]} {
+      dict lappend places $pending_pair [list $layer $bx1 $by1 $bx2 $by2]
+      unset pending_pair
     }
   }
   close $markers
 }
 
+# With KEEP_HELD set, a net that no edit changed keeps its wire, and only
+# the changed net of the marker is routed again, away from a keep-out at
+# the marker that the next route reads (metal-only ECO, whose goal counts
+# the rerouted nets).
 set report [open $build/$name.rpt w]
 set unrouted {}
+set keep_held [expr {[info exists ::env(KEEP_HELD)] && $::env(KEEP_HELD)}]
+if {$keep_held} {
+  set keepouts [open $build/eco_keepouts a]
+}
 dict for {pair type} $conflicts {
   puts $report "  $type: [join $pair " and "]"
-  foreach net_name $pair {
+  set moving $pair
+  if {$keep_held && !([lindex $pair 0] in $changed && [lindex $pair 1] in $changed)} {
+    set moving {}
+    foreach net_name $pair {
+      if {$net_name in $changed} {
+        lappend moving $net_name
+      }
+    }
+    foreach place [dict get $places $pair] {
+      puts $keepouts "[lindex $moving 0] $place"
+    }
+  }
+  foreach net_name $moving {
     set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       lappend unrouted $net_name
     }
   }
+}
+if {$keep_held} {
+  close $keepouts
 }
 puts $report "spacing markers at changed nets: [dict size $conflicts]"
 puts $report "nets to route again: [llength $unrouted]"

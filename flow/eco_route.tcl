@@ -235,6 +235,25 @@ if {[llength $changed]} {
   }
   puts $report "scratch layout: $removed cells outside the window taken out, $held routed nets held as special wires"
 
+  # keep-outs that the spacing check left at markers against held wires,
+  # a wire width around each marker
+  set keepouts 0
+  if {[file exists $build/eco_keepouts]} {
+    set dbu [$tech getDbUnitsPerMicron]
+    set file [open $build/eco_keepouts]
+    foreach line [lsort -unique [split [read $file] \n]] {
+      if {[llength $line] != 6} continue
+      lassign $line net_name layer_name bx1 by1 bx2 by2
+      set grow 0.018
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {round(($bx1 - $grow) * $dbu)}] [expr {round(($by1 - $grow) * $dbu)}] \
+        [expr {round(($bx2 + $grow) * $dbu)}] [expr {round(($by2 + $grow) * $dbu)}]
+      incr keepouts
+    }
+    close $file
+  }
+  puts $report "keep-outs at earlier markers: $keepouts"
+
   source [file dirname [info script]]/route_layers.tcl
   global_route -congestion_iterations 50 -congestion_report_file $build/[file rootname $::env(OUTPUT)]_congestion.rpt
   detailed_route -output_drc $build/[file rootname $::env(OUTPUT)]_drc.rpt

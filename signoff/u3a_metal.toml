@@ -1,18 +1,18 @@
 include = "signoff/u3a.limits.toml"
 design = "$build/src/design.json"
 
-# Release 1.1, the functional ECO on release 1.0.1's routed block. build
-# names the ECO's folder, with the patched copy in src and the synthesis of
-# that copy, against which equiv compares the layout; released names the
-# release's folder, whose 10_eco is the start of the frozen comparison.
-# The mutants' proofs that a change reaches no output run on the whole
-# design, and their minute ends before the configuration unit's invariant is
-# found (mutant 29 of R23).
+# Release 1.2.1, release 1.1's idle fix as a metal-only ECO on release 1.2's
+# routed block. build names the ECO's folder, with the patched copy in src
+# and the synthesis of that copy, against which equiv compares the layout;
+# released names the release's folder, whose 10_eco is the start of the
+# frozen comparison. The mutants' proofs that a change reaches no output run
+# on the whole design, and their minute ends before the configuration unit's
+# invariant is found (mutant 29 of run R23).
 patience = 5
 
 [vars]
-final = "11_idle"
-build = "build/u3a_idle"
+final = "11_metal"
+build = "build/u3a_metal"
 released = "build/u3a"
 
 [files]
@@ -96,33 +96,29 @@ what = "constant_output"
 names = ["sb_link_state[3]"]
 reason = "the 4-bit link state code takes the values 0 to 7 on sb_link_state, so bit 3 is 0 in every state"
 
-# Only the new logic and the flops of the settle counter are placed; no
-# released cell moves. The OR of the old wake and the three gates of the old
-# idle request are removed, and the two flops join the clock leaf of
-# clock_unit.idle_next_reg.
+# Spares are rewired and no cell is added, removed, moved or resized; the
+# layers below M1 and the fill keep release 1.2's. The two spare flops that
+# become the settle counter are new sinks of the free-running CLK_TP leaf
+# that clocks clock_unit.idle_next_reg.
 [frozen]
 start = "$released/10_eco.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_38908_", "_38943_", "_38944_", "_38950_", "clock_unit.settle*"]
-reason = "the OR of the old wake and the gates of the old idle request are replaced by the ECO's logic, and the two flops of the settle counter are new sinks of the free-running CLK_TP leaf that clocks clock_unit.idle_next_reg"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_00_SDFHx1_0", "spare_00_SDFHx1_1"]
+reason = "the two spare flops taken for the settle counter join the free-running CLK_TP leaf of clock_unit.idle_next_reg"
 
-# the patch's size: a 2-bit counter on the free-running CLK_TP branch, its
-# decrement and zero test, the configuration unit's busy flag in wake, and
-# one more term in the idle request
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 0
 
-# Set before run R24 from its route report, after R23's new cells shorted to
-# wires routed before them: the patch's own nets and those that the shorts
-# and their spacing markers sent back to the router, 52 in all, where the
-# first goal of 40 counted the patch's own nets alone. Sign-off also counts
-# the nets of removed cells (R24: 52 routed and 4 removed, 56). Since R26
-# the new cells take sites clear of the held wires, and 36 are rerouted.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the nets whose pins the edit changes, counted by the edit before its route
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 41
