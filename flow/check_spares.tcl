@@ -43,10 +43,10 @@ set halo 1.08
 set channel 10.8
 set strap_margin 0.054
 set area_share {1.0 3.0}
-# release 1.1's fix mapped onto the spare kinds, within reach of the register
-# that it mends (Specification, section Spare cells)
+# release 1.1's fix as ABC maps it onto the spare kinds, within reach of the
+# register that it mends (Specification, section Spare cells)
 set fix_register clock_unit.idle_next_reg
-set fix_needs {SDFHx1 2 INVx1 6 BUFx2 2 NAND2x1 3 NOR2x1 3 NAND3x1 1 NOR3x1 2 AO21x1 2 XNOR2x2 1}
+set fix_needs {SDFHx1 2 INVx1 3 NAND2x1 3 NOR2x1 4 NAND3x1 2 NOR3x1 2 AO21x1 1 OA21x2 1}
 
 # spares by cluster
 set spares {}

@@ -22,7 +22,10 @@ slack_table $report
 remove_fillers
 set before [cell_snapshot $block]
 
-set buffered [buffer_logic_ports $block]
+# scan_en's tree leaves flops on the port's own net, whose wire the shift
+# model lumps into the pin, so that the level above's driver took 5 ps more
+# there than in the flat block (run R29); the port now gets its buffer too.
+set buffered [buffer_logic_ports $block {clk_tp scan_clk scan_mode}]
 puts $report "\nport buffers on [llength $buffered] ports: $buffered"
 
 # pins over the slew limit, from the violator report

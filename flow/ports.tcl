@@ -2,9 +2,9 @@
 # An input port needs one when a load on its net is not a buffer or inverter,
 # an output port when its driver is not. The clock ports feed the root
 # multiplexer, whose cells are the ports' buffers, and scan_mode and scan_en
-# get buffer trees from repair_design. Returns the ports buffered.
-proc buffer_logic_ports {block} {
-  set skipped {clk_tp scan_clk scan_mode scan_en}
+# get buffer trees from repair_design, so they are skipped until then.
+# Returns the ports buffered.
+proc buffer_logic_ports {block {skipped {clk_tp scan_clk scan_mode scan_en}}} {
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
