@@ -88,11 +88,11 @@ set per_cluster [tcl::mathop::+ {*}[dict values $mix]]
 judge spare_mix [expr {[dict size $clusters] > 0 && ![llength $wrong]}] \
   "[dict size $clusters] clusters of $per_cluster cells [join [lrange $wrong 0 3] {, }]"
 
-# area share of the block's own cells, taps and spares aside
+# area share of the block's own cells, taps, fill and spares aside
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match spare_* [$inst getName]]} continue
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match spare_* [$inst getName]]} continue
   set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set share [expr {100.0 * $total_area / $logic_area}]
