@@ -6,8 +6,10 @@ concrete failing case, with its severity, the fix that the specification
 now carries and the test or run that covers it. Rows 1 to 12 were found
 in the plan before design work began, rows A to E in later changes to the
 architecture, rows M1 to M5 by the header retry models, rows F to K in
-the closure of the routed block, and rows L and N in the review of the
-idle change of release 1.1.
+the closure of the routed block, rows L and N in the review of the
+idle change of release 1.1, and rows S1 to S12 in the review of the spare
+cells of release 1.2, which worked cases through the specification's
+section Spare cells and the first spare database of the placed block.
 
 Testbench runs are named by their ``+test`` argument, and "passing" means
 that the run passed on the release RTL, which holds ``6f0d4cc``,
@@ -340,3 +342,116 @@ run yet" exists only as a requirement of the specification at this point.
        adapter's.
      - ``idle`` run (reply latency equal to the running adapter's at every
        phase); run R23, and on release 1.1's netlist in run R27
+   * - S1
+     - The spare flops' clock pins are on their clusters' low ties, so 110
+       register clock pins have no clock. ``check_setup -no_clock``, as
+       the placement stage runs it, passes on the stitched database and
+       fails on the spare database with "110 unclocked register/latch
+       pins".
+     - high
+     - The flops stay tied: a spare flop that nothing reads and whose
+       clock is a constant has no timing to check, and the placement
+       stage runs ``check_setup`` before the spares exist. Sign-off's
+       ``constrained`` check judges them. Were it to fail, the flops would
+       go on a gated CLK_TP branch.
+     - ``make early`` on the spare database (``constrained`` 19 of 19,
+       in CI); ``constrained``, ``structure`` and ``equiv`` on the routed
+       block of runs R28, R29 and R31
+   * - S2
+     - The clock unit's cluster stood at the middle of all its named
+       cells, which include the root multiplexer at the south edge, and
+       so 13.4 um from ``clock_unit.idle_next_reg``. Release 1.1's fix
+       then needed spares 13 to 16 um away, with both buffers in reach
+       used.
+     - medium
+     - Each control unit's cluster stands at the middle of the unit's
+       registers (about 3 um from ``idle_next_reg``).
+     - ``make check-spares`` (``spare_fix_reach``, ``spare_control``);
+       runs R28 and R31
+   * - S3
+     - The reach check passed by 0.12 um (16.88 against 17 um), with a
+       covering radius of exactly the pitch and cluster spreads up to
+       5.8 um, so a small change of placement would fail CI. The flop
+       reach also left out the flop's own clock pin.
+     - medium
+     - The reach is derived again with the clock pin counted, setup at
+       SS and hold at FF: 19.0 and 32 um, so 19 um binds, and the pitch
+       of 15.12 um leaves 3.9 um for a cluster's spread.
+     - ``make check-spares`` (``spare_reach``) in CI and on the final
+       layouts of runs R29 and R31 (16.88 um)
+   * - S4
+     - The reach is priced for one gate, but release 1.1's fix maps onto
+       about 20 spare gates in four levels, drawn from two clusters 28 um
+       apart, so the fix's own path pays about 30 ps for each level that
+       crosses between them.
+     - medium
+     - The specification states the cost for each level. The trial is
+       release 1.1's fix as a metal-only ECO on release 1.2's spares.
+     - Run R30: ABC mapped the fix to 16 spare gates, ten from the clock
+       unit's cluster within 4.6 um of ``idle_next_reg`` and six from a
+       cluster 16 to 19 um away; setup +11.4 ps at SS and hold +2.1 ps at
+       FF, as before the fix
+   * - S5
+     - The tie cells carry no capacitance limit in the kit's Liberty, and
+       the spare stage's pattern ran on into another cell's limit of
+       46.08 fF.
+     - low
+     - The bound is the project's own, 75% of 46.08 fF (the x1 gates'
+       limit), over a tie net's pins and a spanning tree's wire.
+     - ``flow/spares.tcl`` stops above it (run R28: largest load 55%
+       of 46.08 fF)
+   * - S6
+     - The tie rule turned off the series stacks, but the kit's typical
+       leakage states favour the opposite tie for the AND-OR and OR-AND
+       gates (AOI21x1 126.0 against 51.6 pW).
+     - low
+     - Each kind's inputs go to the tie of its lower leakage, but for
+       the flops, inverters, AO22 and OA22, which stay low to balance the
+       ties.
+     - ``make check-spares`` (``spare_ties``); idle power in run R31 (7.8%)
+   * - S7
+     - Leakage and drop: 55 clusters leak about 0.14 uW at TT against the
+       3.944 mW of idle, and draw about 2 ppm of the block's current.
+     - none
+     - None needed.
+     - ``make idle-power`` and sign-off ``ir`` in run R31 (7.8%, 1.24%)
+   * - S8
+     - A spare flop's state is unknown in the four-state and scan-shift
+       simulations and random in sign-off's gate-level starts. Its clock is
+       constant, its output is open and the gates' inputs are tied, so
+       nothing reaches a register or an output. The four-state simulation
+       reads the RTL, which has no spares.
+     - none
+     - None needed.
+     - sign-off ``gatesim`` and ``make scan-shift`` in run R31
+   * - S9
+     - The final netlist holds 110 flops that nothing reads and that the
+       synthesized netlist lacks, and 110 tie nets with up to 34 loads
+       each.
+     - low
+     - None beforehand. Sign-off's help says that spares need no entry.
+     - sign-off ``structure``, ``equiv`` and ``electrical`` in runs R28 and R31
+   * - S10
+     - Three clusters stand in the 8.5 um strip of the south gap beside
+       the clock root and the south pins, which raises its density from
+       52.7% to 55.8%, and the free row area near the worst setup endpoint
+       (``up_header_buffer.empty``) falls from 50% to 46%.
+     - low
+     - None beforehand.
+     - Overflow, hold buffers and setup at SS in runs R28 and R31 (43
+       overflows, 963 hold buffers, +11.5 ps)
+   * - S11
+     - A metal-only fix cannot remove a cell, so the cells that it leaves
+       without a load keep floating inputs.
+     - low
+     - The integration notes tie their inputs to the nearest cluster's
+       ties and mark them as spares, and ``flow/eco_metal.tcl`` does so.
+     - Run R30 (four cells retired, their inputs on spare_00's ties)
+   * - S12
+     - The spares must stay fixed, tied and marked through the tree,
+       repair, routing and ECO stages, whose legalization locks and
+       restores cells.
+     - none
+     - None needed.
+     - ``make check-spares`` on the final layout (``check-spares-final``)
+       in run R31

@@ -586,7 +586,11 @@ layers, so that a fix after the base masks changes metal and vias only
 flops, four INVx1, one BUFx2, two NAND2x1, two NOR2x1, one NAND3x1, one
 NOR3x1, one each of AO21x1, OA21x2, AOI21x1, OAI21x1, AO22x1, OA22x2,
 AOI22x1 and OAI22x1, one XOR2x2 and one XNOR2x2, all RVT, with a TIELOx1
-and a TIEHIx1 that tie its inputs.
+and a TIEHIx1 that tie its inputs. Release 1.2's layout (run R29) holds 55
+clusters: 1,265 spares (110 SDFHx1, 220 INVx1, 110 each of NAND2x1 and
+NOR2x1, and 55 of every other kind) and 110 tie cells, 167.6 um2 in all.
+The netlist counts them as cells, so the block holds 49,231 cells where
+release 1.0.1 held 47,856.
 
 The clusters stand on a checkerboard of 15.12 um in the middle band and
 the row ends, with one more at the control registers of the clock unit,

@@ -137,6 +137,31 @@ themselves, beside ``flow/route_layers.tcl``. ``load_design`` holds the
 clock gates' test enables on either ``SCAN_EN`` or its ``ungate``
 argument.
 
+Spare cells
+-----------
+
+The pin channels west of the macro columns get no spare, so a register of
+a macro interface at the far end of a channel is up to about 35 um from
+the nearest spare, beyond the reach of 19 um (Specification, section
+Spare cells). A path with less than about 8% of the CLK_TP period in
+slack cannot take a spare at full reach, and a metal-only fix cannot
+change a cell's drive or threshold voltage.
+
+The spares are RVT at the smallest drive. The spare flops have no reset,
+so a fix that needs one builds it from spare gates.
+
+The tie loads are bounded by a spanning tree over the pins, and the bound
+of 75% of 46.08 fF is the project's own, since the kit's tie cells carry
+no limit. The spare check repeats the specification's figures apart from
+the spare stage, and its reach is measured at cell centres on a 2.16 um
+sample of the core.
+
+Release 1.2.1's ECO reroutes only the changed net at a spacing marker
+against a held wire and keeps it away with a keep-out at the marker. A
+marker between two changed nets still reroutes both, and a keep-out that
+covered a pin's only access would leave the net open, which stops the
+ECO (run R30 met neither).
+
 Hand-off views
 --------------
 

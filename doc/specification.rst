@@ -26,6 +26,10 @@ boundaries in the Units and internal interfaces chapter.
    integration
    limitations
    release_1.0
+   release_1.0.1
+   release_1.1
+   release_1.2
+   release_1.2.1
 
 Units
 -----
@@ -615,12 +619,10 @@ drive of the block's allowed cells:
      - 1 each
      - drive the cluster
 
-That is 23 spare cells and two tie cells, 3.05 um2, a cluster. Mapped onto
-these kinds, release 1.1's fix needs two SDFHx1, six INVx1, two BUFx2,
-three NAND2x1, three NOR2x1, one NAND3x1, two NOR3x1, two AO21x1 and one
-XNOR2x2: an AND4 is NOR2 of two NAND2, or NOR2 of a NAND3 and an inverted
-fourth input; OR3 is NOR3 and an inverter; AOI211 is NOR2 of an AO21 and
-its fourth input.
+That is 23 spare cells and two tie cells, 3.05 um2, a cluster. Mapped by
+ABC onto these kinds alone, release 1.1's fix takes two SDFHx1, three
+INVx1, three NAND2x1, four NOR2x1, two NAND3x1, two NOR3x1, one AO21x1 and
+one OA21x2 (run R30), so it draws on two clusters.
 
 Reach. The figures are the kit's Liberty at 20 ps input slew and the
 flow's wire RC (0.15 to 0.18 fF/um on M2 to M4, ``flow/timing.tcl``):

@@ -288,3 +288,43 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,717 (cells)
      - release 1.0.1 SIGNOFF PASS again; release 1.1 SIGNOFF OPEN with the mutants (25 of 30) the one open item; goals met (36 nets against 52); every own check passes; the layout of release 1.1
+   * - `R28 <R28_spares_first.rst>`_
+     - ``f61e4a0``, clean checkout; ECO finished by hand with ``b2e55c3``'s scripts
+     - release 1.2 to ``10_eco``; sign-off without the RTL checks, faults and record
+     - +11.4 (SS, extracted)
+     - 0
+     - +2.1 (FF, both modes)
+     - 43
+     - 0 (sign-off's router check and the deck)
+     - 7,882 (cells, 168 of them spares)
+     - the spare stage places 55 clusters (2.4% of the cell area); the ECO stopped twice, on dangling path ends in the hold swaps (``276cbf4``) and on the spares' marks in the route's scratch copy (``b2e55c3``); structure, equiv, constrained and electrical pass with the tied spares; hold buffers by class
+   * - `R29 <R29_spares_release_try.rst>`_
+     - ``b2e55c3``, clean checkout
+     - one ``make signoff`` with ``--record``: release 1.2 to ``10_eco``, views, whole sign-off and own checks
+     - +11.4 (SS, extracted)
+     - 0
+     - +2.1 (FF, both modes)
+     - 43
+     - 0 (sign-off's router check and the deck)
+     - 7,882 (cells)
+     - SIGNOFF FAIL on the faults (8 of 11): the shift model's ``scan_en`` setup 5.2 ps below the flat block (a port buffer in ``4973f99``) and the SLVT fault refused by the marked spares (mended in ``4973f99``); layout equal to R28's
+   * - `R30 <R30_metal_eco_trial.rst>`_
+     - a script without the held nets (not committed), then ``b0e8fa4``'s, on R28's build
+     - release 1.2.1's metal-only ECO, twice; sign-off of ``signoff/u3a_metal.toml`` without the RTL checks and goals
+     - +11.4 (SS, extracted)
+     - 0
+     - +2.1 (FF, both modes)
+     - 43 (release's global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,882 (cells)
+     - 18 spares rewired, no cell added, removed, moved or resized; nets rerouted 44, then 41 once the spacing check keeps the held nets' wires (``b0e8fa4``); frozen with base layers, equiv, slack and routing pass
+   * - `R31 <R31_release_1_2_one_call.rst>`_
+     - ``4973f99``, clean checkout
+     - one ``make signoff-all`` with ``--record``: release 1.2 to ``10_eco``, views, whole sign-off and own checks, then release 1.2.1's ECO (stopped in its route); ``--release`` on the build
+     - +11.5 (SS, extracted)
+     - 0
+     - +2.1 (FF, both modes)
+     - 43
+     - 0 (sign-off's router check and the deck)
+     - 7,882 (cells, 168 of them spares)
+     - release 1.2: SIGNOFF PASS (29 checks, faults 11 of 11) with every own check passing, and SIGNOFF PASS with ``--release`` (30 checks, record 22 of 22); release 1.2.1's route did not converge at a marker that came back beside its keep-out (``24be32b``)
