@@ -641,6 +641,11 @@ An ECO takes a spare into use in the layout database as follows:
 SDFHx1 has no reset, so a flop taken into use that needs one gets it from
 spare gates.
 
+Release 1.2.1's ECO (run R32, not signed off) takes 18 spares and leaves
+108 SDFHx1, 217 INVx1, 107 NAND2x1, 106 NOR2x1, 53 each of NAND3x1 and
+NOR3x1, 54 each of AO21x1 and OA21x2 and 55 of every other kind. Its idle
+power is 3.944 against 50.669 mW (7.8%).
+
 The netlist names the spares, so a comparison of the ECO's netlist with
 the base netlist shows the rewired spares as changed connections and no
 added cell.

@@ -52,7 +52,10 @@ In R31 a marker between ``_00110_``, a net that gains a spare's input,
 and the held ``net12940`` came back beside its keep-out, since the two
 nets reach neighbouring pins of one OR3, and the route did not converge.
 ``24be32b`` then routes both nets again, without the keep-outs, which
-adds that held net to the nets rerouted.
+adds that held net to the nets rerouted. Run R32 made the ECO so on R31's
+build: SIGNOFF FAIL with 27 checks passed, the goal of nets rerouted
+missed (42 against 41), the record without rows and the mutants open;
+frozen with the base layers, equiv, timing and every own check passed.
 
 Open
 ----

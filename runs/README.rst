@@ -328,3 +328,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,882 (cells, 168 of them spares)
      - release 1.2: SIGNOFF PASS (29 checks, faults 11 of 11) with every own check passing, and SIGNOFF PASS with ``--release`` (30 checks, record 22 of 22); release 1.2.1's route did not converge at a marker that came back beside its keep-out (``24be32b``)
+   * - `R32 <R32_metal_eco_on_r31.rst>`_
+     - ``24be32b``, on R31's build
+     - release 1.2.1's metal-only ECO, views, own checks, whole sign-off of ``signoff/u3a_metal.toml``
+     - +11.5 (SS, extracted)
+     - 0
+     - +2.1 (FF, both modes)
+     - 43 (release's global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,882 (cells)
+     - SIGNOFF FAIL u3a_metal: nets rerouted 42 against 41, record without rows; mutants 25 of 30 open; frozen with base layers, equiv, timing and every own check pass

@@ -25,7 +25,7 @@ chip integration is described in [doc/integration.rst](doc/integration.rst).
 | 1.0.1 | `b450d39` | R22 | SIGNOFF PASS with `--release` | hand-off views: standalone constraints, shift-mode model ([doc/release_1.0.1.rst](doc/release_1.0.1.rst)) | `make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `1f549da` | R27 | SIGNOFF OPEN (patched copy's mutants 25 of 30) | functional ECO on 1.0.1's layout: idle never closes the clock gates on stale inputs ([doc/release_1.1.rst](doc/release_1.1.rst)) | `make signoff-all` |
 | 1.2 | `4973f99` | R31 | SIGNOFF PASS, and with `--release` | 55 clusters of spare cells in the base layers ([doc/release_1.2.rst](doc/release_1.2.rst)) | `make signoff` |
-| 1.2.1 | not made yet | R30 (trials), R31 (stopped in the ECO's route) | not signed off | release 1.1's idle fix built from release 1.2's spares by metal and vias alone ([doc/release_1.2.1.rst](doc/release_1.2.1.rst)) | `make signoff-all` |
+| 1.2.1 | not made yet | R30 (trials), R31 (stopped in the ECO's route), R32 (on R31's build) | not signed off (R32: nets rerouted 42 against 41, mutants 25 of 30) | release 1.1's idle fix built from release 1.2's spares by metal and vias alone ([doc/release_1.2.1.rst](doc/release_1.2.1.rst)) | `make signoff-all` |
 Each release is rebuilt by its make call from an empty build folder on a
 clean checkout of its commit. Main's `make signoff` builds the newest
 base. Release 1.1's ECO scripts stand in `1f549da` and its successors up
@@ -96,8 +96,12 @@ moved and resized none, and rerouted 41 nets, the goal; frozen with the
 base layers, equivalence, routing, LVS and timing passed there (setup
 +11.4 ps at SS, hold +2.1 ps at FF). R31's second part stopped in the
 ECO's route, where a spacing marker came back beside its keep-out;
-`24be32b` mends that, and no call from a clean checkout has made the ECO
-with it yet. The patched copy's mutants read 25 of 30 against 26, as in
+`24be32b` mends that, and run R32 made the ECO with it on R31's build:
+SIGNOFF FAIL, with the nets rerouted at 42 against the goal of 41 (the
+held net beside `_00110_` was routed again) and no record rows, while
+frozen with the base layers, equivalence, timing and every own check
+passed (idle 7.8%). No call from a clean checkout has made the ECO with
+`24be32b` yet. The patched copy's mutants read 25 of 30 against 26, as in
 release 1.1, and stay in `signoff/pending`.
 
 
