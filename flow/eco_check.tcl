@@ -69,7 +69,7 @@ foreach net_name $changed {
 # the rerouted nets).
 set report [open $build/$name.rpt w]
 set unrouted {}
-# A marker that comes back within a wire pitch of a keep-out of the same
+# A marker that comes back within 0.1 um of a keep-out of the same
 # net means that the net cannot leave that place (a pin's access, run R31),
 # so both nets are routed again there, as without KEEP_HELD.
 set keep_held [expr {[info exists ::env(KEEP_HELD)] && $::env(KEEP_HELD)}]
@@ -110,8 +110,8 @@ dict for {pair type} $conflicts {
       }
     }
     if {$again} {
-      set moving $pair
       lappend released [lindex $moving 0]
+      set moving $pair
       puts $report "    back at an earlier keep-out: both nets are routed again, without its keep-outs"
     } else {
       foreach place [dict get $places $pair] {
