@@ -69,27 +69,7 @@ foreach net_name $changed {
 # the rerouted nets).
 set report [open $build/$name.rpt w]
 set unrouted {}
-# A marker that comes back within 0.1 um of a keep-out of the same
-# net means that the net cannot leave that place (a pin's access, run R31),
-# so both nets are routed again there, as without KEEP_HELD.
 set keep_held [expr {[info exists ::env(KEEP_HELD)] && $::env(KEEP_HELD)}]
-set earlier {}
-if {$keep_held && [file exists $build/eco_keepouts]} {
-  set file [open $build/eco_keepouts]
-  set earlier [lsort -unique [split [string trim [read $file]] \n]]
-  close $file
-}
-proc kept_out_before {net_name place} {
-  lassign $place layer x1 y1 x2 y2
-  foreach line $::earlier {
-    lassign $line other other_layer ox1 oy1 ox2 oy2
-    if {$other eq $net_name && $other_layer eq $layer && abs($ox1 - $x1) < 0.1 && abs($oy1 - $y1) < 0.1} {
-      return 1
-    }
-  }
-  return 0
-}
-set released {}
 if {$keep_held} {
   set keepouts [open $build/eco_keepouts a]
 }
@@ -103,20 +83,8 @@ dict for {pair type} $conflicts {
         lappend moving $net_name
       }
     }
-    set again 0
     foreach place [dict get $places $pair] {
-      if {[kept_out_before [lindex $moving 0] $place]} {
-        set again 1
-      }
-    }
-    if {$again} {
-      lappend released [lindex $moving 0]
-      set moving $pair
-      puts $report "    back at an earlier keep-out: both nets are routed again, without its keep-outs"
-    } else {
-      foreach place [dict get $places $pair] {
-        puts $keepouts "[lindex $moving 0] $place"
-      }
+      puts $keepouts "[lindex $moving 0] $place"
     }
   }
   foreach net_name $moving {
@@ -129,19 +97,6 @@ dict for {pair type} $conflicts {
 }
 if {$keep_held} {
   close $keepouts
-  # the keep-outs of a net routed again with its partner are dropped
-  if {[llength $released]} {
-    set file [open $build/eco_keepouts]
-    set lines [split [string trim [read $file]] \n]
-    close $file
-    set file [open $build/eco_keepouts w]
-    foreach line $lines {
-      if {[lindex $line 0] ni $released} {
-        puts $file $line
-      }
-    }
-    close $file
-  }
 }
 puts $report "spacing markers at changed nets: [dict size $conflicts]"
 puts $report "nets to route again: [llength $unrouted]"

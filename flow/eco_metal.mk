@@ -44,7 +44,7 @@ $(METAL)/1_synth.v: $(METAL)/1_synth.inputs | $(LIB_DIR)/.unpacked
 # cones of the patched netlist, mapped onto the spare kinds and proved
 # equal; then the rewiring of the spares, the route of the changed nets
 # with every other wire held, and fill, which finds no free site
-METAL_SCRIPTS := flow/eco_cones.py flow/eco_spare_map.py flow/eco_metal.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_steps.tcl flow/database.tcl flow/finish.tcl
+METAL_SCRIPTS := flow/eco_cones.py flow/eco_spare_map.py flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_check.tcl flow/eco_wires.tcl flow/route_layers.tcl flow/eco_steps.tcl flow/database.tcl flow/finish.tcl
 
 $(METAL)/11_metal.inputs: $(METAL)/1_synth.v $(BUILD)/10_eco.odb FORCE
 	$(call inputs,$(METAL)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/10_eco.odb $(BUILD)/6_1_cts.chains $(METAL_SCRIPTS),$(METAL_REGISTERS) $(METAL_NETS))
@@ -59,15 +59,15 @@ $(METAL)/11_metal.odb: $(METAL)/11_metal.inputs
 	  OUTPUT=11_1_edit.odb $(OPENROAD_RUN) -log $(METAL)/11_1_edit.log flow/eco_metal.tcl
 	rm -f $(METAL)/10_6_eco_route.nets $(METAL)/eco_keepouts
 	BUILD_DIR=$(METAL) INPUT=11_1_edit.odb OUTPUT=11_2_route.odb \
-	  $(OPENROAD_RUN) -log $(METAL)/11_2_route.log flow/eco_route.tcl
+	  $(OPENROAD_RUN) -log $(METAL)/11_2_route.log flow/eco_metal_route.tcl
 	for attempt in 1 2 3 4 5 6 7 8; do \
 	  grep -q '^nets without wire after routing: 0$$' $(METAL)/11_2_route.rpt || { echo "eco: open nets after the route"; exit 1; }; \
-	  KEEP_HELD=1 BUILD_DIR=$(METAL) INPUT=11_2_route.odb OUTPUT=11_2_check.odb \
-	    $(OPENROAD_RUN) -log $(METAL)/11_2_check.log flow/eco_check.tcl || exit 1; \
+	  BUILD_DIR=$(METAL) INPUT=11_2_route.odb OUTPUT=11_2_check.odb \
+	    $(OPENROAD_RUN) -log $(METAL)/11_2_check.log flow/eco_metal_check.tcl || exit 1; \
 	  grep -q '^nets to route again: 0$$' $(METAL)/11_2_check.rpt && break; \
 	  if [ $$attempt = 8 ]; then echo "eco: spacing markers left after eight routes"; exit 1; fi; \
 	  BUILD_DIR=$(METAL) INPUT=11_2_check.odb OUTPUT=11_2_route.odb \
-	    $(OPENROAD_RUN) -log $(METAL)/11_2_route.log flow/eco_route.tcl || exit 1; \
+	    $(OPENROAD_RUN) -log $(METAL)/11_2_route.log flow/eco_metal_route.tcl || exit 1; \
 	done
 	BUILD_DIR=$(METAL) INPUT=11_2_route.odb OUTPUT=11_metal $(OPENROAD_RUN) -log $(METAL)/11_metal.log flow/finish.tcl
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/eco_steps.tcl
+source [file dirname [info script]]/eco_wires.tcl
 
 set build $::env(BUILD_DIR)
 read_db $::env(START)
@@ -411,17 +412,52 @@ dict for {name state} $before {
   }
 }
 
-# wires of every net whose pins changed; the route takes them again
+# wires of every net whose pins changed; the route takes them again. A
+# routed net that only gained pins keeps its wire, and the route adds a
+# branch from the new pins to it (eco_branches), so that its other pins
+# keep their access beside the held wires of their neighbours.
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return $names
+}
+set released [odb::dbDatabase_create]
+odb::read_db $released $::env(START)
+set released_block [[$released getChip] getBlock]
 set rerouted 0
+set grown 0
+set branch_file [open $build/eco_branches w]
+set wire_file [open $build/eco_branch_wires w]
 dict for {name flag} $nets_touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
+    set old [$released_block findNet $name]
+    set old_pins [pin_names $old]
+    set new_pins [pin_names $net]
+    set gained [lmap pin $new_pins {expr {$pin in $old_pins ? [continue] : $pin}}]
+    set lost [lmap pin $old_pins {expr {$pin in $new_pins ? [continue] : $pin}}]
+    if {[llength $gained] && ![llength $lost] && ![llength [$net getBTerms]]} {
+      puts $branch_file [list $name {*}$gained]
+      puts $wire_file [list $name $gained [wire_ops $net]]
+      puts $report "branch: $name keeps its wire and gains [join $gained {, }]"
+      incr grown
+      incr rerouted
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
 }
-puts $report "\n[dict size $given] spares taken, [llength $retired] cells retired as spares, 0 cells added, removed, moved or resized, $rerouted nets to route again, $removed_nets nets removed"
+close $branch_file
+close $wire_file
+odb::dbDatabase_destroy $released
+puts $report "\n[dict size $given] spares taken, [llength $retired] cells retired as spares, 0 cells added, removed, moved or resized, $rerouted nets to route again ($grown of them by a branch to their kept wire), $removed_nets nets removed"
 dict for {master insts} $free {
   puts $report "left: [llength $insts] $master"
 }
