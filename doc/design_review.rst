@@ -326,7 +326,9 @@ run yet" exists only as a requirement of the specification at this point.
        ``wake`` falls.
      - ``idle`` run with the configuration read sweep, failing on the
        release RTL with the busy flag change and passing with it on the
-       release 1.1 RTL; run R23, and on release 1.1's netlist in run R27
+       release 1.1 RTL; run R23, and on release 1.1's netlist in run R27;
+       made from spare cells by metal and vias on release 1.2's layout in
+       release 1.2.1, run R33 (gate-level runs and equivalence passed)
    * - N
      - A configuration read that arrives in idle wakes the clocks, but
        between the control queue and the reply queue the request is in

@@ -634,17 +634,18 @@ An ECO takes a spare into use in the layout database as follows:
 4. Disconnect every cell that the fix leaves without a load, tie its
    inputs to the nearest cluster's ties as a spare's are, and mark it
    do-not-touch. It stays in the base layers as a spare of its kind.
-5. Remove the wires of every changed net and route those nets alone,
-   holding all other wiring, then fill and extract again. Cells, fill and
-   the layers below M1 stay as they are.
+5. Remove the wires of every net that loses a pin and route those nets
+   alone, holding all other wiring. A net that only gains pins keeps its
+   wire and gets a branch from the new pins to it. Then fill and extract
+   again. Cells, fill and the layers below M1 stay as they are.
 
 SDFHx1 has no reset, so a flop taken into use that needs one gets it from
 spare gates.
 
-Release 1.2.1's ECO (run R32, not signed off) takes 18 spares and leaves
+Release 1.2.1's ECO (run R33, not signed off) takes 18 spares and leaves
 108 SDFHx1, 217 INVx1, 107 NAND2x1, 106 NOR2x1, 53 each of NAND3x1 and
 NOR3x1, 54 each of AO21x1 and OA21x2 and 55 of every other kind. Its idle
-power is 3.944 against 50.669 mW (7.8%).
+power is 3.945 against 50.670 mW (7.8%).
 
 The netlist names the spares, so a comparison of the ECO's netlist with
 the base netlist shows the rewired spares as changed connections and no

@@ -156,11 +156,18 @@ no limit. The spare check repeats the specification's figures apart from
 the spare stage, and its reach is measured at cell centres on a 2.16 um
 sample of the core.
 
-Release 1.2.1's ECO reroutes only the changed net at a spacing marker
-against a held wire and keeps it away with a keep-out at the marker. A
-marker between two changed nets still reroutes both, and a keep-out that
-covered a pin's only access would leave the net open, which stops the
-ECO (run R30 met neither).
+Release 1.2.1's ECO keeps the released wire of a net that it only gives
+new pins, and routes a branch from the new pins to any part of that wire
+from M2 up. A net that loses a pin is routed whole, since the ECO does not
+trim a released wire. At a spacing marker against a held wire, only the
+changed net is routed again, around a keep-out at the marker; a branch net
+gets its released wire back first. A marker that comes back within 0.1 um
+of its keep-out still reroutes the held net as well (run R32, when
+``_00110_`` was routed whole), and a keep-out that covered a pin's only
+access would leave the net open, which stops the ECO. The route and its
+check are release 1.2.1's own scripts, grown from release 1.2's ECO
+scripts, which stay as release 1.2 built them; the wire procedures that
+the two share are written in both.
 
 Hand-off views
 --------------

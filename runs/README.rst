@@ -338,3 +338,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,882 (cells)
      - SIGNOFF FAIL u3a_metal: nets rerouted 42 against 41, record without rows; mutants 25 of 30 open; frozen with base layers, equiv, timing and every own check pass
+   * - `R33 <R33_release_1_2_1_one_call.rst>`_
+     - ``5a6f86b``, clean checkout
+     - one ``make signoff-all`` with ``SIGNOFF_METAL_FLAGS=--record``: release 1.2, then release 1.2.1's metal-only ECO with branches to kept wires, views, own checks and whole sign-off of both
+     - +10.8 (SS, extracted; release 1.2 +11.5)
+     - 0
+     - +2.1 (FF, both modes)
+     - 43 (release's global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,882 (cells)
+     - release 1.2 rebuilt byte for byte, SIGNOFF PASS u3a (30 checks); SIGNOFF OPEN u3a_metal (28 passed, open: mutants 25 of 30), goals met (0 cells added, removed, resized, 41 nets rerouted), frozen with base layers, every own check passing; ``u3a_metal`` rows recorded

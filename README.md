@@ -25,7 +25,7 @@ chip integration is described in [doc/integration.rst](doc/integration.rst).
 | 1.0.1 | `b450d39` | R22 | SIGNOFF PASS with `--release` | hand-off views: standalone constraints, shift-mode model ([doc/release_1.0.1.rst](doc/release_1.0.1.rst)) | `make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `1f549da` | R27 | SIGNOFF OPEN (patched copy's mutants 25 of 30) | functional ECO on 1.0.1's layout: idle never closes the clock gates on stale inputs ([doc/release_1.1.rst](doc/release_1.1.rst)) | `make signoff-all` |
 | 1.2 | `4973f99` | R31 | SIGNOFF PASS, and with `--release` | 55 clusters of spare cells in the base layers ([doc/release_1.2.rst](doc/release_1.2.rst)) | `make signoff` |
-| 1.2.1 | not made yet | R30 (trials), R31 (stopped in the ECO's route), R32 (on R31's build) | not signed off (R32: nets rerouted 42 against 41, mutants 25 of 30) | release 1.1's idle fix built from release 1.2's spares by metal and vias alone ([doc/release_1.2.1.rst](doc/release_1.2.1.rst)) | `make signoff-all` |
+| 1.2.1 | `5a6f86b` | R33 (R30, R32 trials) | SIGNOFF OPEN, not signed off (patched copy's mutants 25 of 30) | release 1.1's idle fix built from release 1.2's spares by metal and vias alone ([doc/release_1.2.1.rst](doc/release_1.2.1.rst)) | `make signoff-all` |
 Each release is rebuilt by its make call from an empty build folder on a
 clean checkout of its commit. Main's `make signoff` builds the newest
 base. Release 1.1's ECO scripts stand in `1f549da` and its successors up
@@ -40,6 +40,7 @@ part is `make signoff`, through GDS, sign-off's extraction, the scripted
 ECO and the whole sign-off run on the ECO's layout, `10_eco`.
 `runs/signoff.csv` was recorded by R31, and `signoff run
 signoff/u3a.toml --release` then passed on R31's build at the same commit.
+Run R33 (`5a6f86b`) rebuilt the same `9_final` and `10_eco` byte for byte.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -88,21 +89,24 @@ the ECO with the spares in place (R28), a shift model that missed the
 flat block on `scan_en` by 5.2 ps and an SLVT fault that the spares'
 marks refused (R29); each was mended at its cause.
 
-Release 1.2.1 is the same call's second part
-([doc/release_1.2.1.rst](doc/release_1.2.1.rst)): release 1.1's idle fix
-built from 18 spares by metal and vias alone. It is open. On R28's build
-(run R30) the ECO rewired 18 spares, retired 4 cells, added, removed,
-moved and resized none, and rerouted 41 nets, the goal; frozen with the
-base layers, equivalence, routing, LVS and timing passed there (setup
-+11.4 ps at SS, hold +2.1 ps at FF). R31's second part stopped in the
-ECO's route, where a spacing marker came back beside its keep-out;
-`24be32b` mends that, and run R32 made the ECO with it on R31's build:
-SIGNOFF FAIL, with the nets rerouted at 42 against the goal of 41 (the
-held net beside `_00110_` was routed again) and no record rows, while
-frozen with the base layers, equivalence, timing and every own check
-passed (idle 7.8%). No call from a clean checkout has made the ECO with
-`24be32b` yet. The patched copy's mutants read 25 of 30 against 26, as in
-release 1.1, and stay in `signoff/pending`.
+Release 1.2.1 is commit `5a6f86b` with run R33
+([runs/R33_release_1_2_1_one_call.rst](runs/R33_release_1_2_1_one_call.rst),
+[doc/release_1.2.1.rst](doc/release_1.2.1.rst)): release 1.1's idle fix
+built from 18 spares by metal and vias alone. R33 was one `make
+signoff-all SIGNOFF_METAL_FLAGS=--record SIGNOFF_CORES=12` from an empty
+build folder on a clean checkout of `5a6f86b` (1 h 48 min). Its first
+part rebuilt release 1.2 byte for byte (SIGNOFF PASS u3a, 30 checks
+against R31's record). Its second part rewired 18 spares, retired 4
+cells, added, removed, moved and resized none, and rerouted 41 nets, the
+goal; nets that only gain pins keep their released wire and get a branch.
+`signoff/u3a_metal.toml` ended SIGNOFF OPEN with 28 checks passed and the
+mutants the one open item; frozen with the base layers, equivalence, LVS,
+routing, DRC and timing passed (setup +10.8 ps at SS, hold +2.1 ps at
+FF), and every own check passed (idle 7.8%). The patched copy's mutants
+read 25 of 30 against 26, as in release 1.1, and stay in
+`signoff/pending`, so release 1.2.1 is not signed off. Runs R30 and R32
+were trials on earlier builds; R32 missed the nets goal (42), which
+`5a6f86b` mends.
 
 
 Closed: the specification and review table, the two Murphi models of the
@@ -133,8 +137,8 @@ through placement and the spare stage (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the spare stage's database,
 and the floorplan and spare checks (`make check-floorplan`, which runs
-`make check-spares`). `.ci/run` on a clean clone of `4973f99` with an empty HOME returned 0
-(`make ci` 755 s).
+`make check-spares`). `.ci/run` on a clean clone of `5a6f86b` with an empty HOME returned 0
+(`make ci` 757 s).
 
 `make signoff` builds the block to GDS (`make finish`: scan, spare cells,
 clock trees, global route with slew, setup and hold repair, detailed
@@ -165,7 +169,8 @@ metal-only ECO on its `10_eco` (`make signoff-metal`: the patches of
 `eco/` applied to a copy in `build/u3a_metal/src`, its synthesis, the
 changed cones mapped onto the spare kinds, the spares rewired, the changed
 nets routed, the views and own checks of the ECO's layout, and the whole
-`signoff run signoff/u3a_metal.toml`).
+`signoff run signoff/u3a_metal.toml`). In run R33 the whole call took
+1 h 48 min with `SIGNOFF_CORES=12`, the ECO's part 25 minutes of it.
 
 Other targets: `make lint`, `make synth`, `make floorplan`, `make pdn`,
 `make place`, `make spares`, `make spares-picture`, `make metal-picture`,
