@@ -80,7 +80,9 @@ Sign-off of R33 (``signoff run signoff/u3a_metal.toml --record``):
   checks in both modes at every corner; the views were written from
   ``11_metal``;
 * the record was written by R33, whose ``u3a_metal`` rows are in
-  ``runs/signoff.csv``.
+  ``runs/signoff.csv``; with them, sign-off without ``--record`` on R33's
+  build ended SIGNOFF OPEN with 29 checks passed (record 30 of 30) and
+  only the mutants open.
 
 Release 1.2's part of the same call rebuilt ``9_final`` and ``10_eco``
 equal, byte for byte, to R31's, and ended SIGNOFF PASS u3a with 30 checks

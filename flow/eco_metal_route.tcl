@@ -67,23 +67,9 @@ proc hold_as_special {net window} {
       odb::dbSBox_create $special $object {*}$box NONE
     }
   }
-  # patches count from the last point of their path
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set patches [patch_offsets $wire]
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT} {
-      set point [$decoder getPoint]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint_ext] 0 1]
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      lassign $point x y
-      lassign [lindex $patches 0] dx1 dy1 dx2 dy2
-      set patches [lrange $patches 1 end]
-      set box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-      if {[overlaps $box $window]} {
-        odb::dbSBox_create $special [$decoder getLayer] {*}$box NONE
-      }
+  foreach patch [patch_boxes $wire] {
+    if {[overlaps [lrange $patch 1 4] $window]} {
+      odb::dbSBox_create $special {*}$patch NONE
     }
   }
   odb::dbWire_destroy $wire

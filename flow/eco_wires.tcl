@@ -150,6 +150,28 @@ proc shape_names {wire} {
   }]] [lsort [patch_offsets $wire]]]
 }
 
+# a wire's patches as {layer x1 y1 x2 y2}; a patch counts from the last
+# point of its path
+proc patch_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches [patch_offsets $wire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign $point x y
+      lassign [lindex $patches 0] dx1 dy1 dx2 dy2
+      set patches [lrange $patches 1 end]
+      lappend boxes [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  return $boxes
+}
+
 # metal boxes of a wire from M2 up, segments, via ends and patches, as
 # {layer x1 y1 x2 y2}
 proc wire_boxes {wire} {
@@ -168,21 +190,7 @@ proc wire_boxes {wire} {
       }
     }
   }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set patches [patch_offsets $wire]
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT} {
-      set point [$decoder getPoint]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint_ext] 0 1]
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      lassign $point x y
-      lassign [lindex $patches 0] dx1 dy1 dx2 dy2
-      set patches [lrange $patches 1 end]
-      lappend boxes [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-    }
-  }
+  lappend boxes {*}[patch_boxes $wire]
   return [lmap box $boxes {
     set layer [lindex $box 0]
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue

@@ -66,6 +66,16 @@ sign-off judged it not applicable; the rows of ``u3a_metal`` in
 ``runs/signoff.csv`` are this run's. The mutants read 25 of 30 against 26
 and stay in ``signoff/pending`` with release 1.1's reason.
 
+With those rows committed (``4bb81fb``), ``signoff run
+signoff/u3a_metal.toml -j 8`` without ``--record`` on R33's build, from
+17:49 to 18:08 UTC, ended as follows:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed
+   PASS  record       30 of 30 items passed
+   SIGNOFF OPEN u3a_metal (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
 Every own check passed on ``11_metal``:
 
 .. code-block:: text
@@ -112,6 +122,12 @@ M1 or M7, and the frozen check's ``base_layers`` item read 0 changes.
 Spares left after the ECO: 108 SDFHx1, 217 INVx1, 107
 NAND2x1, 106 NOR2x1, 53 each of NAND3x1 and NOR3x1, 54 each of AO21x1 and
 OA21x2, and 55 of every other kind, besides the four retired cells.
+
+After the run, the patch decoding that the route's held wires and the
+branch terminals shared became one procedure (``patch_boxes`` in
+``flow/eco_wires.tcl``). ``make eco-metal`` with it on a copy of R33's
+build wrote ``11_metal.odb`` equal, byte for byte, to R33's (sha256
+5b524b1d8686), with the same two routes; no whole call has used it.
 
 The picture shows the ECO's area in the routed layout, M2 in blue and M3
 in green, with the taken spares in red and the retired cells in orange

@@ -100,12 +100,14 @@ against R31's record). Its second part rewired 18 spares, retired 4
 cells, added, removed, moved and resized none, and rerouted 41 nets, the
 goal; nets that only gain pins keep their released wire and get a branch.
 `signoff/u3a_metal.toml` ended SIGNOFF OPEN with 28 checks passed and the
-mutants the one open item; frozen with the base layers, equivalence, LVS,
+mutants the one open item, and with R33's record rows committed, 29 passed
+without `--record` (record 30 of 30); frozen with the base layers, equivalence, LVS,
 routing, DRC and timing passed (setup +10.8 ps at SS, hold +2.1 ps at
 FF), and every own check passed (idle 7.8%). The patched copy's mutants
 read 25 of 30 against 26, as in release 1.1, and stay in
-`signoff/pending`, so release 1.2.1 is not signed off. Runs R30 and R32
-were trials on earlier builds; R32 missed the nets goal (42), which
+`signoff/pending`, so release 1.2.1 is not signed off. A later tidy of the ECO's wire
+procedures wrote the same `11_metal` byte for byte on R33's build, and no
+whole call has used it. Runs R30 and R32 were trials on earlier builds; R32 missed the nets goal (42), which
 `5a6f86b` mends.
 
 
@@ -138,7 +140,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the spare stage's database,
 and the floorplan and spare checks (`make check-floorplan`, which runs
 `make check-spares`). `.ci/run` on a clean clone of `5a6f86b` with an empty HOME returned 0
-(`make ci` 757 s).
+(`make ci` 757 s), and on `4bb81fb` returned 0 (938 s, beside a sign-off run).
 
 `make signoff` builds the block to GDS (`make finish`: scan, spare cells,
 clock trees, global route with slew, setup and hold repair, detailed
