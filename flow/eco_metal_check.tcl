@@ -71,9 +71,8 @@ foreach net_name $changed {
 # both nets are routed again there.
 set report [open $build/$name.rpt w]
 set unrouted {}
-set keep_held 1
 set earlier {}
-if {$keep_held && [file exists $build/eco_keepouts]} {
+if {[file exists $build/eco_keepouts]} {
   set file [open $build/eco_keepouts]
   set earlier [lsort -unique [split [string trim [read $file]] \n]]
   close $file
@@ -102,13 +101,11 @@ if {[file exists $build/eco_branch_wires]} {
   close $file
 }
 set branch_list [open $build/eco_branches a]
-if {$keep_held} {
-  set keepouts [open $build/eco_keepouts a]
-}
+set keepouts [open $build/eco_keepouts a]
 dict for {pair type} $conflicts {
   puts $report "  $type: [join $pair " and "]"
   set moving $pair
-  if {$keep_held && !([lindex $pair 0] in $changed && [lindex $pair 1] in $changed)} {
+  if {!([lindex $pair 0] in $changed && [lindex $pair 1] in $changed)} {
     set moving {}
     foreach net_name $pair {
       if {$net_name in $changed} {
@@ -148,21 +145,19 @@ dict for {pair type} $conflicts {
   }
 }
 close $branch_list
-if {$keep_held} {
-  close $keepouts
-  # the keep-outs of a net routed again with its partner are dropped
-  if {[llength $released]} {
-    set file [open $build/eco_keepouts]
-    set lines [split [string trim [read $file]] \n]
-    close $file
-    set file [open $build/eco_keepouts w]
-    foreach line $lines {
-      if {[lindex $line 0] ni $released} {
-        puts $file $line
-      }
+close $keepouts
+# the keep-outs of a net routed again with its partner are dropped
+if {[llength $released]} {
+  set file [open $build/eco_keepouts]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set file [open $build/eco_keepouts w]
+  foreach line $lines {
+    if {[lindex $line 0] ni $released} {
+      puts $file $line
     }
-    close $file
   }
+  close $file
 }
 puts $report "spacing markers at changed nets: [dict size $conflicts]"
 puts $report "nets to route again: [llength $unrouted]"
