@@ -140,7 +140,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the spare stage's database,
 and the floorplan and spare checks (`make check-floorplan`, which runs
 `make check-spares`). `.ci/run` on a clean clone of `5a6f86b` with an empty HOME returned 0
-(`make ci` 757 s), and on `4bb81fb` (938 s, beside a sign-off run) `87aa32d` (943 s) and `270a5fe` (876 s) returned 0.
+(`make ci` 757 s), and on `4bb81fb` (938 s, beside a sign-off run), `87aa32d` (943 s) and `270a5fe` (876 s) returned 0.
 
 `make signoff` builds the block to GDS (`make finish`: scan, spare cells,
 clock trees, global route with slew, setup and hold repair, detailed
