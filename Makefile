@@ -110,11 +110,13 @@ check-spares:
 spares-picture:
 	klayout -zz -rd cells=$(BUILD)/5_spares.cells -rd png=$(BUILD)/5_spares.png -r flow/spare_picture.py
 
-ci: verify bench-metal place early check-floorplan
+ci: verify place early check-floorplan
 
 model:
 	bash model/run.sh
 
 # stages after placement and the project's own sign-off checks
+# Release 1.2.1's metal-only ECO (flow/eco_metal.mk, with the patches in eco/)
+# builds at commit 5a6f86b. The RTL now carries its fix, so it is not
+# included here.
 include flow/post_place.mk
-include flow/eco_metal.mk
