@@ -243,6 +243,11 @@ DPP is marked bad, and every inverted CRC-32 is counted (counter 39).
 
 At a packet boundary outside a DPP a waiting control queue entry goes
 first, then the next header. A DPH is sent only once its slot is taken.
+When a control entry is waiting at a CLK_PB edge at which transport send
+does not take a header's start word, the start word is withdrawn
+(``tx_valid`` falls) and the entry is loaded at the next edge. The header
+is loaded again after it. Only ``tx_valid`` and the framer state depend on
+``tx_ready`` for this, so the paths into ``tx_data`` are not lengthened.
 
 Rates
 ~~~~~

@@ -373,7 +373,8 @@ USB3 header, and upstream packets carry the PATH register.
 Upstream packets leave in the order of the upstream header buffer. A
 configuration reply or link-state change is sent only between packets and
 never between a DPH and the last segment of its DPP. One that is waiting
-at such a boundary goes ahead of the next header.
+at such a boundary goes ahead of the next header, also when that header
+is already waiting for its header or data credit.
 
 Upstream, the CRC-16 of each header and the CRC-32 of each DPP are
 regenerated. The stream of a DPP always has the data length plus 4 bytes,
