@@ -280,7 +280,8 @@ Data Transactions* (section 2, tables 1 and 2).
    * - ``sb_phy_status``
      - in
      - 1
-     - One-cycle completion of a PHY operation
+     - One-cycle completion of a PHY operation. The PHY answers each rise
+       of ``sb_rx_detect`` once.
    * - ``sb_rx_status``
      - in
      - 3

@@ -126,8 +126,10 @@ order:
 2. While ``pb_reset`` is high, the next state is Rx.Detect (wait) with its
    timer at 0, so ``sb_rx_detect`` rises at the end of the first cycle
    after ``pb_reset`` falls.
-3. A downstream request with code 0 takes every state but SS.Disabled to
-   Rx.Detect (detection) at once.
+3. A downstream request with code 0 takes every state but SS.Disabled and
+   Rx.Detect (detection) to Rx.Detect (detection) at once. A detection
+   under way is not restarted, so an ``sb_phy_status`` seen in the cycle of
+   the request is taken as its answer.
 
 ``ll_reset`` leaves the engine in Rx.Detect (wait) with its timer at 0, so
 ``sb_rx_detect`` rises at the end of the first cycle after the reset.
