@@ -280,7 +280,8 @@ Data Transactions* (section 2, tables 1 and 2).
    * - ``sb_phy_status``
      - in
      - 1
-     - One-cycle completion of a PHY operation
+     - One-cycle completion of a PHY operation. The PHY answers each rise
+       of ``sb_rx_detect`` once.
    * - ``sb_rx_status``
      - in
      - 3
@@ -373,7 +374,8 @@ USB3 header, and upstream packets carry the PATH register.
 Upstream packets leave in the order of the upstream header buffer. A
 configuration reply or link-state change is sent only between packets and
 never between a DPH and the last segment of its DPP. One that is waiting
-at such a boundary goes ahead of the next header.
+at such a boundary goes ahead of the next header, also when that header
+is already waiting for its header or data credit.
 
 Upstream, the CRC-16 of each header and the CRC-32 of each DPP are
 regenerated. The stream of a DPP always has the data length plus 4 bytes,
