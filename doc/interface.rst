@@ -304,9 +304,10 @@ Transport packets
 -----------------
 
 A transport packet is a 4-byte transport header followed by its payload,
-carried in consecutive 64-bit words from ``start`` to ``end``. Byte 0 of
-the header is byte 0 of the first word, and payload byte 0 is byte 4 of
-the first word. A packet has ``ceil((4 + length) / 8)`` words, and bytes
+carried in consecutive 64-bit words from ``start`` to ``end``.
+``tp_rx_valid`` may be low between the words of a packet. Byte 0 of the
+header is byte 0 of the first word, and payload byte 0 is byte 4 of the
+first word. A packet has ``ceil((4 + length) / 8)`` words, and bytes
 after the payload in the last word are 0.
 
 .. list-table:: Transport header
@@ -504,17 +505,21 @@ the polynomial. The value sent is the register inverted, low byte first.
    :header-rows: 1
 
    * - CRC
-     - Input bytes
+     - Input
      - Value sent
    * - CRC-16
-     - ``0x00`` to ``0x0B``
+     - Bytes ``0x00`` to ``0x0B``
      - ``0x0713``
    * - CRC-32
-     - none
+     - No bytes
      - ``0x00000000``
    * - CRC-32
-     - ``0x00`` to ``0x0F``
+     - Bytes ``0x00`` to ``0x0F``
      - ``0x11477373``
+   * - CRC-5
+     - Bits ``[10:0]`` all 0
+     - ``0x08``, with bit ``i`` in bit ``11 + i`` of the link control word
+       (``0x4000``, and ``0xB007`` for sequence number 7)
 
 Link commands
 ~~~~~~~~~~~~~
@@ -762,19 +767,19 @@ word of a transport packet in either direction.
      - ``L`` idle
    * - USB3 header with a good CRC-16, not a DPH
      - of its header packet
-     - 24
+     - 25
      - 26
    * - DPH with a good CRC-16
      - of the last segment of its DPP
-     - 24
+     - 25
      - 26
    * - Link-state change with code 5
      - of the packet
-     - 26
+     - 27
      - 27
    * - Configuration request that writes CONTROL with bit 3 set
      - of the packet
-     - 22
+     - 23
      - 23
 
 The edge is exact for the packets of the table other than a DPH. For a
@@ -855,7 +860,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are register numbers. RW registers have the reset value given;
-read-only registers show live values.
+read-only registers show live values. Bits outside the listed fields read
+0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -949,6 +955,7 @@ read-only registers show live values.
      - RO
      -
      - ``[2:0]`` next sequence number to send, ``[6:4]`` oldest
+       unacknowledged, equal to ``[2:0]`` when no header is
        unacknowledged, ``[10:8]`` credits held from the hub, ``[14:12]``
        expected sequence number, ``[18:16]`` credits the hub holds,
        ``[19]`` waiting for LRTY
