@@ -319,6 +319,12 @@ CLK_LL edge of the new phase is ``H + 8``, so one CLK_LL cycle lasts 7 or
 6 CLK_TP cycles. Otherwise the first is ``H + 4``, and the stretched cycle
 lasts 5. No cycle of either divided clock is shortened.
 
+A realignment leaves up to three more words in the eight-word elastic
+stage of transport receive, and they leave one in each CLK_TP cycle in
+which the router sends no word. At most two realignments may therefore
+come while the router sends without an idle cycle. The hub's divide-by-4
+runs from the same CLK_TP, so its phase changes only when it restarts.
+
 The clock unit keeps a flag that a ``div_sync`` has been taken. Any pulse
 sets it, and it is cleared only while all three reset synchronizers
 assert, so at power-up or after a full reset exactly one ``div_sync``
