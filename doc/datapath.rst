@@ -272,10 +272,14 @@ Counters and resets
 ~~~~~~~~~~~~~~~~~~~
 
 ``ev_header`` counts a header packet when its first word is taken, and
-``ev_payload`` a DPP when its last word is taken. Neither counts while
-``buffer_flush`` is high. ``db_release`` is a pulse in the cycle after the
-last word of a DPP is taken. ``pb_reset`` and ``buffer_flush`` clear
-everything but the event counters, which only ``pb_reset`` clears.
+``ev_payload`` a DPP when its last word is taken. ``ev_payload_crc``
+counts an inverted CRC-32 when the encapsulator loads the word with its
+first byte for transport send. None of them counts while ``buffer_flush``
+is high. All three count ahead of the port, so counters 39 to 41 include
+packets that a reset then aborts there. ``db_release`` is a pulse in the
+cycle after the last word of a DPP is taken. ``pb_reset`` and
+``buffer_flush`` clear everything but the event counters, which only
+``pb_reset`` clears.
 
 Transport send
 --------------

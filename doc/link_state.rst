@@ -355,11 +355,12 @@ exit), and otherwise as U0.
 A report is made whenever the state that the far side sees differs from
 the last one reported. The report register holds one change. A newer
 change replaces one that is still waiting for the upstream control queue,
-so a state that ends while the queue is full is not reported. After
-``ll_reset`` or ``pb_reset`` the first state is always reported, and no
-report is made while ``pb_reset`` is high. The configuration unit writes
-a waiting report into the upstream control queue ahead of a waiting
-configuration reply.
+so a state that ends while the queue is full is not reported. It does so
+even when it returns to the state last sent, which is then reported twice
+in a row. After ``ll_reset`` or ``pb_reset`` the first state is always
+reported, and no report is made while ``pb_reset`` is high. The
+configuration unit writes a waiting report into the upstream control queue
+ahead of a waiting configuration reply.
 
 Events
 ------
@@ -445,7 +446,8 @@ and then a second, adding the difference of the two at each edge.
 Differences are ignored while ``buffer_flush`` is high and for two cycles
 after it falls, because the source counters of the decapsulator and
 encapsulator restart at 0 on ``pb_reset``. Events in that window are
-lost.
+lost. An event of a packet that is inside the block when a CLK_PB or
+CLK_LL reset comes may or may not be counted.
 
 .. list-table:: Event sources
    :header-rows: 1
