@@ -124,13 +124,14 @@ order:
 1. With ``sb_vbus`` low or CONTROL bit 0 clear, the next state is
    SS.Disabled.
 2. While ``pb_reset`` is high, the next state is Rx.Detect (wait) with its
-   timer at 0, so ``sb_rx_detect`` rises at the end of the first cycle
-   after ``pb_reset`` falls.
+   timer at 0, so ``sb_rx_detect`` rises at the first CLK_LL edge after
+   the one at which ``pb_reset`` falls.
 3. A downstream request with code 0 takes every state but SS.Disabled to
    Rx.Detect (detection) at once.
 
 ``ll_reset`` leaves the engine in Rx.Detect (wait) with its timer at 0, so
-``sb_rx_detect`` rises at the end of the first cycle after the reset.
+``sb_rx_detect`` rises at the first CLK_LL edge after the one at which
+``ll_reset`` falls.
 
 .. list-table:: Transitions
    :header-rows: 1

@@ -358,9 +358,11 @@ contents are ignored until a control bit qualifies them.
      - One cycle after ``tp_reset_warn``
      - At the first CLK_PB edge after ``tp_reset_warn`` falls
    * - ``pb_reset``, ``ll_reset``
-     - One cycle after the domain's warning
-     - At the first edge after the warning falls at which CLK_PB and CLK_LL
-       both rise and the divider has taken a ``div_sync``
+     - At the first CLK_LL edge after the domain's warning rises
+     - At the first edge after the rise and after the warning falls at
+       which CLK_PB and CLK_LL both rise and the divider has taken a
+       ``div_sync`` (from edge ``H + 2`` on, ``H`` being the edge that
+       takes the pulse)
    * - ``credit_restart``
      - With the first domain reset to rise
      - With the last domain reset to fall
@@ -375,6 +377,14 @@ A domain reset falls only at an edge of the clocks that take it, so every
 domain that takes a reset sees it even while its clock is idle or
 stretched, and both sides of every buffer see ``buffer_flush``. A reset of
 any domain also ends idle.
+
+``pb_reset`` and ``ll_reset`` change only at CLK_LL edges. All CLK_LL
+logic, units and buffer sides alike, is therefore in reset at the same
+edges, from the first CLK_LL edge after the rise through the edge at which
+the reset falls, and the CLK_PB logic at the CLK_PB edges of that interval.
+A warning that falls before the next CLK_LL edge is held until that edge,
+because a stretched CLK_LL cycle is longer than the warning of a two-cycle
+pulse.
 
 For a CLK_TP reset, transport send loads the abort word in the cycle in
 which ``tp_reset_warn`` is high, so it is on the port in the first cycle of

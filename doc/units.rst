@@ -51,8 +51,8 @@ Clock and reset signals
    * - ``pb_reset``, ``ll_reset``
      - top
      - Resets of the CLK_PB and CLK_LL domains, active high, loaded from
-       their warnings, held until an edge at which both divided clocks rise
-       and until the divider has taken a ``div_sync``
+       their warnings at CLK_LL edges, held until an edge at which both
+       divided clocks rise and until the divider has taken a ``div_sync``
    * - ``all_reset``
      - top
      - All three synchronizers assert their own reset output
@@ -80,11 +80,13 @@ domain, and their timing is given in the specification, section Resets.
 In ``scan_mode`` both synchronizer outputs follow the pin.
 
 The CLK_LL units (hub receive and transmit, the link-state engine and the
-configuration unit) take ``ll_reset``, ``pb_reset``, ``buffer_flush`` and
-``quiet`` through one more register on CLK_LL. They decode these signals
-deep into their buffer controls, which a CLK_TP launch would leave one
-CLK_TP period for, and they leave reset one CLK_LL cycle after the
-buffers.
+configuration unit) take ``ll_reset``, ``pb_reset`` and ``buffer_flush``
+from CLK_LL registers, because they decode them deep into their buffer
+controls, which a CLK_TP launch would leave one CLK_TP period for. These
+registers load the next values of the CLK_TP registers, which change only
+in a CLK_TP cycle that ends at a CLK_LL edge, so the units enter and leave
+reset at the same edges as the CLK_LL sides of the buffers. ``quiet``
+reaches the link-state engine through one CLK_LL register.
 
 ``quiet`` is high when all four buffer occupancies are 0, both control
 queues are empty, ``cfg_free`` is 4, and none of ``rx_busy``, the busy
