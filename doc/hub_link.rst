@@ -53,17 +53,27 @@ which is not a link error. A payload word that finds its DPP still waiting
 for a slot (only possible when the hub sends fewer words than the length
 says) is lost, and the DPP is marked bad.
 
-Words taken while the link is not in U0, or in the cycle of an entry into
-U0 or of a retrain, are dropped with no reply and no link error, and a DPP
-they cut is committed bad. Replies, advertisements, LRTY and LCRD are sent
-only in U0, and LRTY and LCRD never in the cycle of an entry into U0.
-Power-management commands are sent in any state. ``pm_req`` and
+Words and link commands are judged in the state that ``sb_link_state``
+shows in the cycle in which they are on the pins. Every word taken while
+the link is in U0 (``link_u0``), in every step of a power-management
+exchange included, is judged. Words taken while the link is not in U0 are
+dropped with no reply and no link error, and a DPP they cut is committed
+bad. A word taken at the edge at which the link enters or leaves U0 is
+dropped as well. Replies, advertisements and power-management commands
+are sent only in U0. LRTY and LCRD are sent only while ``link_active`` is
+high and never in the cycle of an entry into U0. ``pm_req`` and
 ``lrty_req`` are levels held until their ``*_sent`` pulse.
 
-A link command taken in the cycle of an entry into U0 counts as coming
-after the entry, so an LGOOD there is the hub's advertisement. The first
-LGOOD after an entry must acknowledge no more headers than are
-unacknowledged, or it is a link error and acknowledges nothing.
+A link command taken at the edge of an entry into U0 belongs to the state
+before the entry. It is counted and has no other effect, so the first
+LGOOD taken after that edge is the hub's advertisement. This relies on
+one rule for the hub: it sends the commands of a U0 only in cycles in
+which ``sb_link_state`` shows U0, except that a command of a U0 that has
+ended can still be on the pins in the first cycle that shows the next
+state. A hub that registers ``sb_link_state`` and acts in the next cycle
+keeps this rule, whatever the length of Recovery. The first LGOOD after an entry must
+acknowledge no more headers than are unacknowledged, or it is a link
+error and acknowledges nothing.
 
 ``hub_dn_ready`` is the one input without a port register: the output
 queue of hub transmit must know in the same cycle whether its word was
@@ -87,6 +97,11 @@ A downstream slot is released after its header's LGOOD, once no payload
 word of that slot is still being read. Slots are released in order, and a
 rewind goes back to the first unacknowledged slot. The row of the next
 payload word is read from the data buffer in every cycle of a payload.
+
+``hub_dn_valid`` can be high in the first cycle after the link leaves U0,
+because the output queue is flushed at the next edge. The hub drops a
+header taken in that cycle, and the adapter sends it again after Recovery
+as it does every unacknowledged header.
 
 After an entry into U0 the hub's advertisement is released one header per
 cycle, sending resumes after the rewind, and an LGOOD or LBAD during that

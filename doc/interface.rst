@@ -620,7 +620,11 @@ On each entry into U0, from Polling or Recovery, each side resets the
 credits it holds of the other to none, restarts its LCRD indices at 0,
 clears a wait for LRTY and an LRTY not yet sent, and advertises: the adapter sends
 LGOOD with the sequence number of the last header it accepted (7 after
-Polling), then LCRDs for its free entries. The first LGOOD from the hub
+Polling), then LCRDs for its free entries. The advertisement LGOOD is on
+the pins in the third CLK_LL cycle of U0, counting the cycle of the entry
+as the first, and U0 is not left for Recovery before it, so every U0
+carries exactly one advertisement ahead of any power-management command.
+The first LGOOD from the hub
 after that entry acknowledges every unacknowledged header up to and
 including its sequence number, and the adapter then sends the rest again,
 each taking a credit as a new header does. Leaving U0 for Rx.Detect resets
@@ -638,8 +642,12 @@ Power management
 The hub requests U1 or U2 with LGO_U1 or LGO_U2. The adapter answers LAU
 when the CONTROL register accepts that state, no downstream header or
 configuration reply is waiting to be sent, every sent header has been
-acknowledged and no U3 request is held. Otherwise it answers LXU. After LAU
-it waits for LPMA and then enters the state. With no LPMA within PM_TIMEOUT
+acknowledged, no U3 request is held and no DPP that it accepted still
+owes payload words, a DPH taken in the same cycle as the request
+included. Otherwise it answers LXU. After LGO_U1 or LGO_U2 the hub must
+send no header until it has the answer, but it can go on with the payload
+words of a DPH already sent. After LAU the adapter waits for LPMA and
+then enters the state. With no LPMA within PM_TIMEOUT
 cycles the link goes to Recovery. In U1 the link moves to U2 after
 U2_TIMEOUT cycles.
 
@@ -654,8 +662,12 @@ Leaving U1 and U2 gives the timing.
 U3 is entered only at the far side's request. A downstream link-state
 change to U3 is held until the adapter is quiet, with every buffer, queue
 and unit empty and every sent header acknowledged, and the adapter then
-sends LGO_U3. After the hub's LAU the adapter sends LPMA and enters U3. An
-LXU leaves the link in U0 and ends the request. *Link-state engine and
+sends LGO_U3. ``hub_up_ready`` is low from the cycle in which the adapter
+decides on LGO_U3 until the link leaves U0 or the hub's LXU comes, so
+every header that the adapter took has its reply on the pins ahead of
+LGO_U3.
+After the hub's LAU the adapter sends LPMA and enters U3. An LXU leaves
+the link in U0 and ends the request. *Link-state engine and
 configuration*, section Held U3 request, gives where a request is held and
 what cancels it. A change to U0 while in U3, or an ``sb_lfps_detect``,
 leaves U3 through Recovery.

@@ -29,9 +29,11 @@ after the ``sb_phy_status`` pulse.
      - ``sb_lfps_send``
      - ``sb_rx_detect``
      - ``link_u0``
+     - ``link_active``
    * - SS.Disabled
      -
      - P3
+     - 0
      - 0
      - 0
      - 0
@@ -41,9 +43,11 @@ after the ``sb_phy_status`` pulse.
      - 0
      - 1
      - 0
+     - 0
    * - Rx.Detect
      - wait
      - P2
+     - 0
      - 0
      - 0
      - 0
@@ -53,9 +57,11 @@ after the ``sb_phy_status`` pulse.
      - 1
      - 0
      - 0
+     - 0
    * - Polling
      - wait
      - P0
+     - 0
      - 0
      - 0
      - 0
@@ -65,11 +71,13 @@ after the ``sb_phy_status`` pulse.
      - 0
      - 0
      - 1
+     - 1
    * - U0
      - LAU, LGO_U3 or LPMA being sent, or an answer awaited
      - P0
      - 0
      - 0
+     - 1
      - 0
    * - U1
      - idle
@@ -77,10 +85,12 @@ after the ``sb_phy_status`` pulse.
      - 0
      - 0
      - 0
+     - 0
    * - U1
      - exit
      - P1
      - 1
+     - 0
      - 0
      - 0
    * - U2
@@ -89,10 +99,12 @@ after the ``sb_phy_status`` pulse.
      - 0
      - 0
      - 0
+     - 0
    * - U2
      - exit
      - P2
      - 1
+     - 0
      - 0
      - 0
    * - U3
@@ -101,15 +113,18 @@ after the ``sb_phy_status`` pulse.
      - 0
      - 0
      - 0
+     - 0
    * - U3
      - exit
      - P3
      - 1
+     - 0
      - 0
      - 0
    * - Recovery
      -
      - P0
+     - 0
      - 0
      - 0
      - 0
@@ -164,7 +179,8 @@ order:
      - U0, active
      - ``link_enter_u0``
    * - U0, every step
-     - ``link_error_rx``, ``link_error_tx`` or a write of CONTROL bit 3
+     - ``link_error_rx``, ``link_error_tx`` or a write of CONTROL bit 3,
+       once the advertisement is on the pins
      - Recovery
      - RECOVERY_TIME
    * - U0, active
@@ -176,8 +192,8 @@ order:
      - U0, LXU being sent
      - ``pm_req`` with LXU
    * - U0, active
-     - U3 request held, ``quiet`` high, ``tx_pending`` and ``tx_unacked``
-       low
+     - U3 request held, ``quiet``, ``rx_hold`` and ``rx_closed`` high,
+       ``tx_pending`` and ``tx_unacked`` low
      - U0, LGO_U3 being sent
      - ``pm_req`` with LGO_U3
    * - U0, LXU being sent
@@ -254,13 +270,17 @@ order:
      - ``link_enter_u0``
 
 An LGO_U1 or LGO_U2 is accepted when CONTROL bit 1 or 2 accepts that
-state, ``tx_pending`` and ``tx_unacked`` are low and no U3 request is
-held. An LGO_U1 or LGO_U2 in the same cycle as a startable U3 request wins.
+state, ``tx_pending``, ``tx_unacked`` and ``rx_payload_owed`` are low and
+no U3 request is held. An LGO_U1 or LGO_U2 in the same cycle as a startable U3 request wins.
 ``link_retrain`` is a one-cycle pulse when the link leaves U0, U1, U2, U3
 or Recovery for Rx.Detect or SS.Disabled.
 
-Link errors from hub receive and hub transmit act only in U0. In other
-states they are counted and nothing else. A write of CONTROL bit 3 starts
+Link errors from hub receive and hub transmit act only in U0, and not in
+the cycle of an entry into U0, where they come from the state before it.
+In other states they are counted and nothing else. A link error or a
+write of CONTROL bit 3 in the first two cycles of U0 is held until the
+advertisement is on the pins, so that U0 lasts at least three cycles.
+A link command taken at the edge of an entry into U0 is ignored. A write of CONTROL bit 3 starts
 the LFPS exit in U1 or U2, takes U0 to Recovery and is ignored in U3,
 Rx.Detect, Polling, Recovery and SS.Disabled.
 
@@ -297,19 +317,28 @@ Power-management handshakes
 ---------------------------
 
 The engine hands each command it sends to hub receive, which places it on
-the link command channel behind LGOOD, LBAD and LRTY. ``pm_req`` is a
+the link command channel behind LGOOD, LBAD, the advertisement and LRTY,
+and only in U0. ``pm_req`` is a
 level that rises with the step that sends the command. ``pm_type`` holds
 the command while ``pm_req`` is high, and ``pm_req`` falls at the edge at
 which ``pm_sent`` is high.
 
 The hub starts U1 and U2. The engine decides on LAU or LXU in the cycle in
-which the LGO_U1 or LGO_U2 is seen, and ``link_u0`` falls at that edge
-when it decides on LAU, so no new header starts afterwards. An LXU leaves
-``link_u0`` high throughout. After LAU the LPMA chooses U1 or U2 as the
-hub requested.
+which the LGO_U1 or LGO_U2 is seen, and ``link_active`` falls at that edge
+when it decides on LAU, so no new header starts afterwards and
+``hub_up_ready`` falls one cycle later. An LXU leaves ``link_active`` high
+throughout. ``link_u0`` stays high until the link leaves U0, and hub
+receive judges every word taken while it is high. After LAU the LPMA
+chooses U1 or U2 as the hub requested.
 
-The adapter starts U3. It decides on LGO_U3 only from U0 (active), and
-``link_u0`` falls at that edge. After the hub's LAU the engine sends LPMA
+The adapter starts U3. While a U3 request is held, ``quiet`` is high and
+``tx_pending`` and ``tx_unacked`` are low, the engine raises ``rx_hold``,
+and hub receive lowers ``hub_up_ready``. The engine decides on LGO_U3
+only from U0 (active), with ``rx_hold`` and ``rx_closed`` high.
+``rx_closed`` means that ``hub_up_ready`` is low and no word is in the port
+register of hub receive, so every word that the adapter took is in
+``quiet`` by then, and ``rx_hold`` keeps ``hub_up_ready`` low at the edge
+of the decision. ``link_active`` falls at that edge. After the hub's LAU the engine sends LPMA
 and enters U3 at the edge at which ``pm_sent`` is high. The hub's LXU
 returns the link to U0 with the request dropped.
 

@@ -487,9 +487,9 @@ u3a_hub_tx (LL)
    * - ``db_*``
      - 
      - Read side of the downstream data buffer
-   * - ``link_u0``
+   * - ``link_active``
      - in
-     - Link in U0: headers may be sent
+     - U0 active or LXU being sent: headers may be sent
    * - ``link_enter_u0``
      - in
      - One-cycle pulse on each entry into U0
@@ -564,9 +564,21 @@ u3a_hub_rx (LL)
    * - ``pm_req``, ``pm_type[3:0]``, ``pm_sent``
      - in, in, out
      - Power-management command from the link-state engine
-   * - ``link_u0``, ``link_enter_u0``, ``link_retrain``
+   * - ``link_u0``, ``link_active``, ``link_enter_u0``, ``link_retrain``
      - in
      - 
+   * - ``rx_hold``
+     - in
+     - Holds ``hub_up_ready`` low ahead of LGO_U3
+   * - ``advert_pending``
+     - out
+     - The advertisement of this U0 is not yet selected
+   * - ``rx_payload_owed``
+     - out
+     - An accepted DPP owes payload words, or a DPH is in the port register
+   * - ``rx_closed``
+     - out
+     - ``hub_up_ready`` is low and the port register holds no word
    * - ``link_error``
      - out
      - 
@@ -583,9 +595,10 @@ u3a_hub_rx (LL)
 The LGOOD path has four stages: input register, CRC and sequence check,
 buffer write with link command select, output register.
 ``hub_up_ready`` is a register fed from registers only. It is 0 in reset,
-outside U0, and in a cycle that can start a packet while no data slot is
-free. A DPH holds a slot from the cycle after it is taken unless it has
-been dropped, and a cycle can start a packet unless the open DPP's length
+in the cycle after one in which ``link_active`` is low or ``rx_hold`` is
+high, and in a cycle that can start a packet while no data slot is free.
+A DPH holds a slot from the cycle after it is taken unless it has been
+dropped, and a cycle can start a packet unless the open DPP's length
 shows that at least two more payload words follow the word in the input
 register. A DPP cut by a change out of U0 is committed with its
 bad mark.
@@ -620,6 +633,9 @@ u3a_link_state (LL)
    * - ``quiet``
      - in
      - Every buffer, queue and unit is empty
+   * - ``advert_pending``, ``rx_payload_owed``, ``rx_closed``
+     - in
+     - From hub receive
    * - ``ls_req_valid``, ``ls_req_state[3:0]``
      - in
      - Downstream link-state change, one-cycle pulse
@@ -632,7 +648,8 @@ u3a_link_state (LL)
        ``u2_timeout[15:0]``, ``pm_timeout[15:0]``
      - in
      - Register fields; ``control[3]`` is a one-cycle pulse
-   * - ``link_u0``, ``link_enter_u0``, ``link_retrain``, ``state[3:0]``
+   * - ``link_u0``, ``link_active``, ``link_enter_u0``, ``link_retrain``,
+       ``rx_hold``, ``state[3:0]``
      - out
      - 
    * - ``idle_req``
