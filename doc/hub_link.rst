@@ -53,13 +53,11 @@ which is not a link error. A payload word that finds its DPP still waiting
 for a slot (only possible when the hub sends fewer words than the length
 says) is lost, and the DPP is marked bad.
 
-Words and link commands are judged in the state that ``sb_link_state``
-shows in the cycle in which they are on the pins. Every word taken while
-the link is in U0 (``link_u0``), in every step of a power-management
-exchange included, is judged. Words taken while the link is not in U0 are
-dropped with no reply and no link error, and a DPP they cut is committed
-bad. A word taken at the edge at which the link enters or leaves U0 is
-dropped as well. Replies, advertisements and power-management commands
+Every word taken while the link is in U0 (``link_u0``), including the
+steps of a power-management exchange, is judged. Words taken while the
+link is not in U0 are dropped with no reply and no link error, and a DPP
+they cut is committed bad. A word taken at the edge at which the link
+enters or leaves U0 is dropped as well. Replies, advertisements and power-management commands
 are sent only in U0. LRTY and LCRD are sent only while ``link_active`` is
 high and never in the cycle of an entry into U0. ``pm_req`` and
 ``lrty_req`` are levels held until their ``*_sent`` pulse.
@@ -71,9 +69,9 @@ one rule for the hub: it sends the commands of a U0 only in cycles in
 which ``sb_link_state`` shows U0, except that a command of a U0 that has
 ended can still be on the pins in the first cycle that shows the next
 state. A hub that registers ``sb_link_state`` and acts in the next cycle
-keeps this rule, whatever the length of Recovery. The first LGOOD after an entry must
-acknowledge no more headers than are unacknowledged, or it is a link
-error and acknowledges nothing.
+keeps this rule, whatever the length of Recovery. The first LGOOD after an
+entry must acknowledge no more headers than are unacknowledged, or it is a
+link error and acknowledges nothing.
 
 ``hub_dn_ready`` is the one input without a port register: the output
 queue of hub transmit must know in the same cycle whether its word was

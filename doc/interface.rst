@@ -623,10 +623,9 @@ LGOOD with the sequence number of the last header it accepted (7 after
 Polling), then LCRDs for its free entries. The advertisement LGOOD is on
 the pins in the third CLK_LL cycle of U0, counting the cycle of the entry
 as the first, and U0 is not left for Recovery before it, so every U0
-carries exactly one advertisement ahead of any power-management command.
-The first LGOOD from the hub
-after that entry acknowledges every unacknowledged header up to and
-including its sequence number, and the adapter then sends the rest again,
+carries one advertisement, ahead of any power-management command. The
+first LGOOD from the hub after that entry acknowledges every
+unacknowledged header up to and including its sequence number, and the adapter then sends the rest again,
 each taking a credit as a new header does. Leaving U0 for Rx.Detect resets
 the sequence numbers of both sides to 0, and headers not yet acknowledged
 are sent again as new headers.
@@ -665,9 +664,8 @@ and unit empty and every sent header acknowledged, and the adapter then
 sends LGO_U3. ``hub_up_ready`` is low from the cycle in which the adapter
 decides on LGO_U3 until the link leaves U0 or the hub's LXU comes, so
 every header that the adapter took has its reply on the pins ahead of
-LGO_U3.
-After the hub's LAU the adapter sends LPMA and enters U3. An LXU leaves
-the link in U0 and ends the request. *Link-state engine and
+LGO_U3. After the hub's LAU the adapter sends LPMA and enters U3. An LXU
+leaves the link in U0 and ends the request. *Link-state engine and
 configuration*, section Held U3 request, gives where a request is held and
 what cancels it. A change to U0 while in U3, or an ``sb_lfps_detect``,
 leaves U3 through Recovery.
