@@ -178,10 +178,17 @@ proc window_power {activity} {
 }
 set workload_groups [window_power $work/workload.vcd]
 set idle_groups [window_power $work/idle.vcd]
-set workload [dict get $workload_groups total]
-set idle [dict get $idle_groups total]
+
+# The specification bounds the power of the cells, so the register files'
+# dynamic power and leakage are left out of both windows. Their model is
+# typical-only and puts most of the workload's power into them.
+proc cell_power {power} {
+  expr {[dict get $power total] - [dict get $power macros] - [dict get $power "macro leakage"]}
+}
+set workload [cell_power $workload_groups]
+set idle [cell_power $idle_groups]
 if {$workload <= 0} {
-  error "idle_power: the workload window shows no power"
+  error "idle_power: the workload window shows no cell power"
 }
 
 # breakdown
@@ -196,12 +203,14 @@ foreach group [concat [lsort [dict keys $groups]] {"cell leakage" "macro leakage
   lappend rows [format "%-24s %7d %12.3f %12.3f" $group $cells \
     [expr {[dict get $workload_groups $group] * 1e3}] [expr {[dict get $idle_groups $group] * 1e3}]]
 }
+lappend rows [format "%-24s %7d %12.3f %12.3f" "cells" [expr {$modelled - [llength [dict get $groups macros]]}] \
+  [expr {$workload * 1e3}] [expr {$idle * 1e3}]]
 
 # the specification's limit
 set limit 15.0
 set share [expr {100.0 * $idle / $workload}]
 set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
-set line [format "IDLE POWER %s: %.3f mW in emulated U2 against %.3f mW in the workload, %.1f%% of %.0f%%" \
+set line [format "IDLE POWER %s: cells take %.3f mW in emulated U2 against %.3f mW in the workload, %.1f%% of %.0f%%" \
   $verdict [expr {$idle * 1e3}] [expr {$workload * 1e3}] $share $limit]
 lappend rows $line
 set report [open $build/idle_power.rpt w]
