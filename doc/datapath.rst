@@ -15,12 +15,16 @@ Transport receive
 
 The port registers and an elastic stage of eight words run on the
 free-running CLK_TP branch, so words that arrive while idle wait there for
-the clocks. At the end of each CLK_TP cycle with ``pb_en_next`` high the
+the clocks. The port word registers and each word of the stage load only
+with a word, behind register-bank clock gates, so that in idle only the
+valid flag and the counters of this branch are clocked. At the end of each CLK_TP cycle with ``pb_en_next`` high the
 lane register, on the gated branch, takes the next two words of the stage,
 or one word in lane 0 when only one is held. Words are paired without
 regard to packet boundaries. ``pb_en_next`` is already low in idle and in
 the gap of a realignment, so no load is lost. The stage held at most three
-of its eight words in unit-level simulation. ``rx_busy`` covers the port
+of its eight words in unit-level simulation without a realignment, and
+each realignment can leave up to three more (Specification, Divider
+synchronization). ``rx_busy`` covers the port
 register, the stage and the lane register, because idle must not stop the
 gated branch while the lane register still holds a pair.
 
