@@ -8,44 +8,50 @@ Each names the run or test where it was seen.
 Design
 ------
 
-In releases 1.0.1 and 1.2, after a short packet from the router, the idle
-request can stay asserted for about two CLK_TP cycles while its inputs are
-stale, and the clock gates then close briefly. The margin is one CLK_TP
-cycle, and a transport receive busy flag that falls one cycle earlier cuts
-a configuration reply. A configuration read that arrives in idle is also
-answered 8 to 14 CLK_TP cycles later than from a running adapter, because
-the gates close again while the request is inside the configuration unit
-(``idle`` run with the configuration read sweeps, on the release RTL).
-Release 1.1 mends both as an ECO on release 1.0.1 (design review, rows L
-and N), with the patches in ``eco/``. Its layout passes every check but
-the mutants (run R27). Its scripts are those of commit ``1f549da``, which
-``make signoff-all`` rebuilds, and they are not on the main line.
+Releases 1.0.1 and 1.2 can close the clock gates briefly on a stale idle
+request after a short packet from the router, and answer a configuration
+read that arrives in idle 8 to 14 CLK_TP cycles late (design review, rows
+L and N). Release 1.1 mends both as an ECO on release 1.0.1 and release
+1.2.1 as a metal-only ECO on release 1.2, with the patches in ``eco/``.
+From release 1.3 the RTL carries the fix. The ECO scripts of release 1.1
+build at commit ``1f549da`` and those of release 1.2.1 at ``5a6f86b``;
+their limitations are in those commits' copy of this chapter.
 
-In release 1.1 the changed registers and the nets that its patch changes
-are listed by hand in its make file, because ABC maps every module again
-once the numbering of the design moves, and the two synthesis netlists
-cannot be compared gate by gate. Sign-off's equivalence check compares the
-ECO's layout with the patched netlist register by register.
+With the idle fix, mutant 2 (transport receive's lane register reloaded
+in every CLK_TP cycle) changes no output, since its only effect at the
+ports was the stale idle request. Mutant 28 (a term of the configuration
+unit's serving condition stuck at 1) was proved redundant by k-induction
+with SymbiYosys on the configuration unit alone (``read_valid &
+read_transport`` implies ``~transport_valid``), in a scratch check that is
+not part of the repository. The RTL then reads 25 of 30 mutants against
+the bar of 26, and sign-off's own proofs decide no survivor: they stop at
+their limit of 8 frames. That mutant 2 changes no output is argued and was
+not proved.
 
-With release 1.1's patch, mutant 2 (transport receive's lane register
-reloaded in every CLK_TP cycle) changes no output, since its only effect
-at the ports was the stale idle request. Mutant 29 (a term of the
-configuration unit's serving condition stuck at 1) was proved redundant
-by k-induction with SymbiYosys on the configuration unit alone
-(``read_valid & read_transport`` implies ``~transport_valid``), in a
-scratch check that is not part of the repository. The patched copy then
-reads 25 of 30 mutants against the bar of 26 (runs R23, R24, R26 and R27),
-and sign-off's own proofs decided no survivor, also with ``patience = 5``:
-they stop at their limit of 8 frames. That mutant 2 changes no output on
-the patched copy is argued and was not proved.
+A header word can stay on ``hub_dn_valid`` in the first CLK_LL cycle after
+the link leaves U0, because hub transmit's output queue is flushed one
+edge later. The adapter counts that header as sent and sends it again
+after Recovery (Hub link units, Transmit rules). Removing the word would
+need the engine's next state in hub transmit.
 
-Release 1.1's new cells take the nearest site that is clear of the held
-wires on M1, V1 and M2 and keeps a V1 or V2 exit for each pin (run R26).
-The clearances are a track pitch along a layer and the minimum spacing
-across it, not the deck's full rule set, so a spacing marker can still
-follow the first route (R26 and R27: one corner spacing marker, rerouted
-in a second route). The second new flop stands 8.4 um from its
-neighbour, since nearer sites lie under held M2 wires.
+The decision to send LGO_U3 still reads ``quiet`` through a CLK_LL
+register. A router packet that arrives at the decision edge is kept, but
+its header then waits in U3 until the router sends code 2.
+
+The LXU answer to LGO_U1 or LGO_U2 while a DPP owes payload words decodes
+a DPH in hub receive's input register without its CRC-16, so a corrupt
+DPH in that cycle also gets LXU.
+
+A control queue entry and a header whose credit check passes at the same
+CLK_PB edge leave header first. A steady stream of control entries can
+hold back a waiting header, which the four control credits and the
+configuration unit's rate bound but the documents do not.
+
+The link-state engine takes every ``sb_phy_status`` as the answer to the
+current rise of ``sb_rx_detect``. A late answer to a detection that was
+cut short (link disabled, CLK_PB reset) would be taken for the next one.
+A code 0 during the wait between detections starts a detection at once,
+without waiting RX_DETECT_TIME.
 
 The CRC functions of the hub receiver and transmitter moved into the CRC
 package as parallel forms. The encapsulator and decapsulator were proved
@@ -74,7 +80,29 @@ not run on mutants, so the mutant that leaves these gates open survives.
 
 The bench holds twelve runs, so the counter 20 burst, the Recovery with
 queued headers and the U2 exit after a configuration read are parts of
-``crc_errors``, ``header_errors`` and ``power``.
+``crc_errors``, ``header_errors`` and ``power``. So are the phases for the
+reset edges of the CLK_LL units (``reset_pb``, ``reset_ll``), for replies
+and the advertisement around power management, the short Recovery and the
+warm reset against the PHY's answer (``power``, ``header_errors``), and
+for control packets ahead of a header without its credit (``config``).
+The ``power`` run lasts 43 us of its 60 us watchdog.
+
+No run pulses a CLK_PB or CLK_LL reset inside a stretched CLK_LL cycle,
+so the registers that hold a reset warning until the next CLK_LL edge are
+not exercised. The bench predicts the block's CLK_LL edges modulo 4 and
+does not follow a realignment.
+
+No run ends U1 or U2 with a code 5 or a CONTROL write with bit 3, so only
+the header rows of the exit timing table are checked. No run drops
+``tp_rx_valid`` inside a packet, and nothing checks the limit on
+realignments: the elastic stage has no overflow flag, so a third
+realignment in an unbroken stream overwrites words without a sign.
+
+The counters 24 and 25 cannot be predicted exactly across a Recovery in
+mid-stream, since the number of headers numbered ahead of the port is
+not fixed, so the short-Recovery phase sits in ``power``, where they are
+not checked exactly. The hub model drops a header word taken in the first
+cycle after U0, as the design sends one (Hub link units, Transmit rules).
 
 Flow
 ----
