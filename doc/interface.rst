@@ -298,8 +298,11 @@ Reset and first cycles
 While a domain is in reset, every port into it holds its transfer
 qualifiers inactive: ``hub_up_ready`` is 0 while CLK_LL or CLK_PB is in
 reset, no link command or word is sent to the hub while CLK_LL is in reset,
-and both credit reset outputs are high while any domain is in reset. The
-effects of each reset alone are given in the specification.
+and both credit reset outputs are high while any domain is in reset. These
+outputs are registers, so each is inactive from the first CLK_LL edge at
+which the domain is in reset, and a word that the hub hands over at that
+edge is dropped. The effects of each reset alone are given in the
+specification.
 
 Transport packets
 -----------------
@@ -630,7 +633,9 @@ LGOOD with the sequence number of the last header it accepted (7 after
 Polling), then LCRDs for its free entries. The advertisement LGOOD is on
 the pins in the third CLK_LL cycle of U0, counting the cycle of the entry
 as the first, and U0 is not left for Recovery before it, so every U0
-carries one advertisement, ahead of any power-management command. The
+that is left for Recovery, U1, U2 or U3 carries one advertisement, ahead
+of any power-management command. A U0 that ends in its first two cycles
+for Rx.Detect or SS.Disabled carries none. The
 first LGOOD from the hub after that entry acknowledges every
 unacknowledged header up to and including its sequence number, and the adapter then sends the rest again,
 each taking a credit as a new header does. Leaving U0 for Rx.Detect resets
@@ -671,7 +676,10 @@ and unit empty and every sent header acknowledged, and the adapter then
 sends LGO_U3. ``hub_up_ready`` is low from the cycle in which the adapter
 decides on LGO_U3 until the link leaves U0 or the hub's LXU comes, so
 every header that the adapter took has its reply on the pins ahead of
-LGO_U3. After the hub's LAU the adapter sends LPMA and enters U3. An LXU
+LGO_U3. A router packet that arrives at the edge of that decision waits
+in the adapter through U3. After the hub's LAU the adapter sends LPMA and
+enters U3, so LPMA is on the pins in the first cycle that shows U3. The
+hub takes it there as a command of the U0 that has ended. An LXU
 leaves the link in U0 and ends the request. *Link-state engine and
 configuration*, section Held U3 request, gives where a request is held and
 what cancels it. A change to U0 while in U3, or an ``sb_lfps_detect``,
@@ -739,7 +747,7 @@ Leaving U1 and U2
 
 Edges are counted on CLK_TP and CLK_LL, which rise together at every
 CLK_LL edge. Each way out of U1 or U2 ends in Recovery, which lasts
-exactly RECOVERY_TIME CLK_LL cycles and is followed by U0.
+exactly RECOVERY_TIME CLK_LL cycles, 0 acting as 1, and is followed by U0.
 
 .. list-table::
    :header-rows: 1

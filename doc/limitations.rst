@@ -96,7 +96,10 @@ No run ends U1 or U2 with a code 5 or a CONTROL write with bit 3, so only
 the header rows of the exit timing table are checked. No run drops
 ``tp_rx_valid`` inside a packet, and nothing checks the limit on
 realignments: the elastic stage has no overflow flag, so a third
-realignment in an unbroken stream overwrites words without a sign.
+realignment in an unbroken stream overwrites words without a sign. The
+limit of one realignment in a stream that begins in idle comes from a
+cycle model of the stage built from the specification, not from a
+simulation of the RTL.
 
 The counters 24 and 25 cannot be predicted exactly across a Recovery in
 mid-stream, since the number of headers numbered ahead of the port is

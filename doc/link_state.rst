@@ -280,9 +280,10 @@ or Recovery for Rx.Detect or SS.Disabled.
 
 Link errors from hub receive and hub transmit act only in U0, and not in
 the cycle of an entry into U0, where they come from the state before it.
-In other states they are counted and nothing else. A link error or a
-write of CONTROL bit 3 in the first two cycles of U0 is held until the
-advertisement is on the pins, so that U0 lasts at least three cycles.
+In other states they are counted and nothing else. A link error in the
+second cycle of U0, or a write of CONTROL bit 3 in its first two cycles,
+is held until the advertisement is on the pins, so that U0 lasts at least
+three cycles.
 A link command taken at the edge of an entry into U0 is ignored. A write of CONTROL bit 3 starts
 the LFPS exit in U1 or U2, takes U0 to Recovery and is ignored in U3,
 Rx.Detect, Polling, Recovery and SS.Disabled.
@@ -354,7 +355,8 @@ Held U3 request
 ~~~~~~~~~~~~~~~
 
 A downstream request with code 5 is held until the adapter is quiet, so
-that nothing is left in the buffers when the link enters U3.
+that nothing is left in the buffers when the link enters U3, but for a
+router packet that arrives at the edge at which LGO_U3 is decided.
 
 .. list-table::
    :header-rows: 1

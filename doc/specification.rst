@@ -322,7 +322,9 @@ lasts 5. No cycle of either divided clock is shortened.
 A realignment leaves up to three more words in the eight-word elastic
 stage of transport receive, and they leave one in each CLK_TP cycle in
 which the router sends no word. At most two realignments may therefore
-come while the router sends without an idle cycle. The hub's divide-by-4
+come while the router sends without an idle cycle. A stream that begins
+while the adapter is idle leaves up to three words in the stage while the
+clocks restart, so in such a stream at most one may come. The hub's divide-by-4
 runs from the same CLK_TP, so its phase changes only when it restarts.
 
 The clock unit keeps a flag that a ``div_sync`` has been taken. Any pulse
@@ -387,7 +389,8 @@ any domain also ends idle.
 ``pb_reset`` and ``ll_reset`` change only at CLK_LL edges. All CLK_LL
 logic, units and buffer sides alike, is therefore in reset at the same
 edges, from the first CLK_LL edge after the rise through the edge at which
-the reset falls, and the CLK_PB logic at the CLK_PB edges of that interval.
+the reset falls. The CLK_PB logic is in reset from the first CLK_PB edge
+after the rise through the same falling edge.
 A warning that falls before the next CLK_LL edge is held until that edge,
 because a stretched CLK_LL cycle is longer than the warning of a two-cycle
 pulse.
