@@ -446,7 +446,9 @@ Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in
 the block's timing. Every output is driven from a register, and every
 input of a clocked interface is captured in a port register before any
 logic, except ``hub_dn_ready``, which the block answers in the cycle it
-sees it. The resets ``rst_tp_n``, ``rst_pb_n`` and ``rst_ll_n`` are
+sees it. ``tp_rx_valid`` also enables the clock gate of the transport
+word registers, whose clock arrives earlier than the registers' by the
+gate's subtree, so its setup check at that gate is the tighter one. The resets ``rst_tp_n``, ``rst_pb_n`` and ``rst_ll_n`` are
 asynchronous and have a maximum delay of 888.889 ps from the pin to their
 synchronizers, with no hold check.
 

@@ -12,7 +12,8 @@ Ports
 
 All outputs are registered. Every input of a clocked interface is captured
 in a port register before any logic, except ``hub_dn_ready``, which the
-adapter must see in the cycle it answers. A transfer on a valid/ready interface
+adapter must see in the cycle it answers, and ``tp_rx_valid``, which also
+enables the clock gate of the word registers. A transfer on a valid/ready interface
 happens at a rising clock edge at which both are high.
 
 Clock, reset and test (south edge)
