@@ -17,16 +17,26 @@ From release 1.3 the RTL carries the fix. The ECO scripts of release 1.1
 build at commit ``1f549da`` and those of release 1.2.1 at ``5a6f86b``;
 their limitations are in those commits' copy of this chapter.
 
-With the idle fix, mutant 2 (transport receive's lane register reloaded
-in every CLK_TP cycle) changes no output, since its only effect at the
-ports was the stale idle request. Mutant 28 (a term of the configuration
-unit's serving condition stuck at 1) was proved redundant by k-induction
-with SymbiYosys on the configuration unit alone (``read_valid &
-read_transport`` implies ``~transport_valid``), in a scratch check that is
-not part of the repository. The RTL then reads 25 of 30 mutants against
-the bar of 26, and sign-off's own proofs decide no survivor: they stop at
-their limit of 8 frames. That mutant 2 changes no output is argued and was
-not proved.
+With the idle fix the RTL reads 25 of 30 mutants against the bar of 26,
+and sign-off's own proofs decide no survivor: they stop at their limit of
+8 frames. Each survivor changes no output by an argument that no proof
+has checked. Mutant 2 (transport receive's lane register reloaded in
+every CLK_TP cycle) only lets ``rx_busy`` fall one CLK_TP cycle earlier,
+which ends the settle count at the earliest at the edge at which the
+stale idle request falls, a margin of zero. Mutant 11 (the downstream
+header buffer's write enable not cleared by its flush) writes once more
+to the address that the write pointer held before the flush, which is
+not read before a new write replaces it. Mutant 27 (``tail_bytes[2]``
+of the encapsulator inverted at its register's output) also inverts the
+register's hold path, so the bit is read two edges after its load,
+inverted twice. Mutant 28 (a term of the configuration unit's serving
+condition stuck at 1) was proved redundant by k-induction with
+SymbiYosys on the configuration unit alone (``read_valid &
+read_transport`` implies ``~transport_valid``), in a scratch check that
+is not part of the repository. Mutant 17 leaves a register-file clock
+gate open and changes power only. The ``crc_errors`` run sends upstream
+DPPs of 1,021 to 1,024 bytes with bit 2 of each tail byte at both
+values, which catches none of these.
 
 A header word can stay on ``hub_dn_valid`` in the first CLK_LL cycle after
 the link leaves U0, because hub transmit's output queue is flushed one
