@@ -7,14 +7,18 @@ now carries and the test or run that covers it. Rows 1 to 12 were found
 in the plan before design work began, rows A to E in later changes to the
 architecture, rows M1 to M5 by the header retry models, rows F to K in
 the closure of the routed block, rows L and N in the review of the
-idle change of release 1.1, and rows S1 to S12 in the review of the spare
+idle change of release 1.1, rows S1 to S12 in the review of the spare
 cells of release 1.2, which worked cases through the specification's
-section Spare cells and the first spare database of the placed block.
+section Spare cells and the first spare database of the placed block, and
+rows T1 to T10 in the review of release 1.3's changes to the resets,
+power management, control packets, detection and idle power.
 
 Testbench runs are named by their ``+test`` argument, and "passing" means
-that the run passed on the release RTL, which holds ``6f0d4cc``,
-``3d7960c`` and ``784f60b``, in sign-off's bench of runs R19 and R21. A cover marked "not
-run yet" exists only as a requirement of the specification at this point.
+that the run passed in sign-off's bench: rows up to S12 on the RTL of
+release 1.0, which holds ``6f0d4cc``, ``3d7960c`` and ``784f60b`` (runs R19
+and R21), and rows T1 to T10 on the RTL of release 1.3 (run R34). A cover
+marked "not run yet" exists only as a requirement of the specification at
+this point.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +461,76 @@ run yet" exists only as a requirement of the specification at this point.
      - None needed.
      - ``make check-spares`` on the final layout (``check-spares-final``)
        in run R31
+   * - T1
+     - Two realignments in an unbroken stream that begins while the
+       adapter is idle: the stage holds three words after the clocks
+       restart and three more after each realignment, nine in all, so a
+       word is overwritten.
+     - medium
+     - The specification allows one realignment in such a stream, two in
+       a stream that begins with the clocks running.
+     - Cycle model of the stage from the specification; not simulated
+       (Known limitations)
+   * - T2
+     - Judged on the cells alone, run R19's breakdown gives 1.881 against
+       12.286 mW, 15.3% against the limit of 15%.
+     - medium
+     - The port word registers of transport receive load only with
+       ``tp_rx_valid``, behind a register-bank clock gate; the share is
+       measured on the cells.
+     - ``make idle-power``, run R34
+   * - T3
+     - ``tp_rx_valid`` now enables a clock gate whose clock arrives
+       earlier than the port registers', so its check is not the port
+       register's.
+     - low
+     - Integration notes, Port budgets, say so.
+     - Sign-off ``slack`` and ``constrained``, run R34
+   * - T4
+     - ``hub_up_ready`` is a register reset at the first CLK_LL edge of a
+       reset, so a word handed over at that edge is taken into logic that
+       is being reset.
+     - low
+     - Interface, Reset and first cycles: such a word is dropped.
+     - ``reset_pb`` and ``reset_ll`` (the three outputs inactive after
+       that edge), passing
+   * - T5
+     - A U0 left for Rx.Detect or SS.Disabled in its first two cycles
+       carries no advertisement, against "every U0 carries one".
+     - low
+     - Interface, Header retry, limits the statement to a U0 left for
+       Recovery, U1, U2 or U3.
+     - Documents only
+   * - T6
+     - LPMA is on the pins in the first cycle that shows U3.
+     - low
+     - Interface, Power management: the hub takes it as a command of the
+       U0 that has ended.
+     - ``power``, passing
+   * - T7
+     - A link error in the first cycle of U0 is ignored by one sentence
+       and held by the next.
+     - low
+     - A link error in the second cycle, or a CONTROL bit 3 write in the
+       first two, is held.
+     - ``header_errors`` and ``power``, passing
+   * - T8
+     - CLK_PB logic sees ``pb_reset`` at a CLK_PB edge before the first
+       CLK_LL edge after the rise.
+     - low
+     - Specification, Resets, gives the CLK_PB interval from the first
+       CLK_PB edge after the rise.
+     - Documents only
+   * - T9
+     - A router packet that arrives at the edge at which LGO_U3 is decided
+       stays in the adapter through U3, against "nothing is left in the
+       buffers".
+     - low
+     - Both statements name the exception (Known limitations).
+     - Documents only
+   * - T10
+     - "Recovery lasts exactly RECOVERY_TIME cycles" against Timers, where
+       0 acts as 1.
+     - low
+     - Interface, Leaving U1 and U2, adds the rule.
+     - ``power`` (RECOVERY_TIME 0 and 1), passing
