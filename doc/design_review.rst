@@ -147,7 +147,9 @@ this point.
        routed block: 7.8% of the workload's power on R12's layout once every
        net of the netlist is dumped (the earlier 5.0% left out the
        synthesized nets and overstated the workload); 7.8% on R16's
-       layout (3.944 against 50.665 mW)
+       layout (3.944 against 50.665 mW); judged on the cells alone, as the
+       specification bounds them, 14.8% on R34's layout (1.833 against
+       12.400 mW)
    * - 12
      - Trees built to the separate insertion limits of 350 and 420 ps put
        CLK_TP and CLK_PB crossing registers 70 ps apart, which leaves

@@ -722,7 +722,7 @@ and the gates that synthesis inserted). Any other cell goes with the
 clock that launches the paths at its outputs, or to the crossing logic
 when more than one clock does. Leakage is kept apart in its own rows.
 
-.. list-table:: Idle power, R19 at TT
+.. list-table:: Idle power, R34 at TT
    :header-rows: 1
 
    * - Group
@@ -730,64 +730,67 @@ when more than one clock does. Leakage is kept apart in its own rows.
      - Workload (mW)
      - Idle (mW)
    * - CLK_TP clock network
-     - 248
-     - 1.192
-     - 0.660
+     - 260
+     - 1.312
+     - 0.671
    * - CLK_PB clock network
-     - 868
-     - 3.008
+     - 864
+     - 2.967
      - 0.001
    * - CLK_LL clock network
-     - 1,020
-     - 1.145
-     - 0.474
+     - 1,021
+     - 1.200
+     - 0.496
    * - CLK_TP logic
-     - 2,846
-     - 1.154
-     - 0.399
+     - 2,829
+     - 1.131
+     - 0.316
    * - CLK_PB logic
-     - 23,614
-     - 4.316
+     - 23,144
+     - 4.310
      - 0.000
    * - CLK_LL logic
-     - 15,822
-     - 1.214
-     - 0.194
+     - 15,926
+     - 1.219
+     - 0.195
    * - Crossing logic
-     - 1,929
-     - 0.123
+     - 1,935
+     - 0.127
      - 0.000
    * - Unclocked cells
-     - 1,509
+     - 2,929
      - 0.000
      - 0.000
+   * - Leakage of the cells
+     - 48,908
+     - 0.133
+     - 0.154
+   * - Cells
+     - 48,908
+     - 12.400
+     - 1.833
    * - Register files, dynamic
      - 16
      - 36.317
      - 0.000
-   * - Leakage of the cells
-     - 47,856
-     - 0.134
-     - 0.153
    * - Leakage of the register files
      - 16
      - 2.062
      - 2.062
    * - Total
-     - 47,872
-     - 50.664
-     - 3.944
+     - 48,924
+     - 50.779
+     - 3.896
 
-Idle takes 7.8% of the workload's power, against the limit of 15%. In
-idle, the leakage of the register files is about half of what is left,
-and the free-running CLK_TP branch with its registers and the CLK_LL tree
-make up most of the rest. In the workload the register files take 72% of
-the power.
-
-On release 1.1's layout (run R27) idle takes 3.948 against 50.669 mW,
-7.8% as before, since the ECO adds 16 cells. Nothing changes at the ports
-but the timing of a configuration reply in idle, which now leaves as soon
-as it would from a running adapter.
+The cells take 14.8% of their workload power in idle, against the limit
+of 15%. The register files are left out of both windows, since the
+specification bounds the cells' power and the files' typical-only model
+puts 72% of the workload's power into them. With them the design takes
+3.896 against 50.779 mW (7.7%). In idle the free-running CLK_TP branch
+and the CLK_LL tree take most of the cells' power. The transport word
+registers on the free branch load only with ``tp_rx_valid`` behind a
+register-bank clock gate, which takes their clock pins out of idle;
+before that, R19's layout gave the cells 1.881 against 12.286 mW (15.3%).
 
 The script fails when fewer than 99% of the pins take their activity from
 the dump. Runs up to R12 dumped no net or cell whose name begins with an
