@@ -644,10 +644,9 @@ An ECO takes a spare into use in the layout database as follows:
 SDFHx1 has no reset, so a flop taken into use that needs one gets it from
 spare gates.
 
-Release 1.2.1's ECO (run R33, not signed off) takes 18 spares and leaves
-108 SDFHx1, 217 INVx1, 107 NAND2x1, 106 NOR2x1, 53 each of NAND3x1 and
-NOR3x1, 54 each of AO21x1 and OA21x2 and 55 of every other kind. Its idle
-power is 3.945 against 50.670 mW (7.8%).
+Release 1.3's layout (run R34) has 57 clusters of 25 spare cells, 1,425
+cells in 173.7 um2, all of them free. Release 1.2.1's ECO (run R33) took
+18 of release 1.2's spares, and its fix is in release 1.3's RTL.
 
 The netlist names the spares, so a comparison of the ECO's netlist with
 the base netlist shows the rewired spares as changed connections and no

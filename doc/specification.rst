@@ -673,9 +673,9 @@ reaches then gets the centre within the pitch of it that reaches the most
 such points. The control units get one cluster more at the middle of
 their registers: the clock unit, with its free-running CLK_TP leaves, the
 link-state engine, the configuration unit, and the pointers and flags
-that run the retry of each header buffer. On the placed block this gives
-55 clusters, 1,375 cells and 168 um2, 2.4% of the standard-cell area at
-placement (the run records give each run's figures). The usual range for
+that run the retry of each header buffer. On release 1.3's placed block
+this gives 57 clusters, 1,425 cells and 174 um2, 2.5% of the standard-cell
+area at placement (the run records give each run's figures). The usual range for
 a block of this size is 1 to 3%. This block sits high in it because the
 macro rows cut the core into a middle band and row ends, which need more
 clusters for the same reach than an open core.

@@ -348,3 +348,13 @@ before the clock tree.
      - 0 (sign-off's router check and the deck)
      - 7,882 (cells)
      - release 1.2 rebuilt byte for byte, SIGNOFF PASS u3a (30 checks); SIGNOFF OPEN u3a_metal (28 passed, open: mutants 25 of 30), goals met (0 cells added, removed, resized, 41 nets rerouted), frozen with base layers, every own check passing; ``u3a_metal`` rows recorded
+   * - `R34 <R34_release_1_3.rst>`_
+     - ``c68d4b4``, clean checkout (sign-off at ``3dc85a6``)
+     - one ``make signoff`` with ``SIGNOFF_FLAGS=--record``: the RTL of release 1.3 to GDS, sign-off's extraction, ECO, views, own checks and whole sign-off
+     - +0.7 (SS, extracted)
+     - 0
+     - +2.8 (FF, both modes)
+     - 65 (last global route)
+     - 0 (sign-off's router check and the deck)
+     - 7,869 (cells)
+     - SIGNOFF OPEN u3a (28 passed, open: mutants 25 of 30); every own check passing, idle power on the cells 14.8%; trials on ``4691d83`` (cells 15.3% in idle) and ``5db229f`` (stopped at the detailed route) decided the clock gate on the port word registers
