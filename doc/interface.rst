@@ -668,7 +668,7 @@ header or configuration reply is waiting, a U3 request is held or CONTROL
 bit 3 is written. It drives ``sb_lfps_send`` for U1_EXIT_TIME or
 U2_EXIT_TIME cycles, ended early by ``sb_lfps_detect``, and then enters
 Recovery. An ``sb_lfps_detect`` in U1 or U2 takes the link to Recovery
-directly. Recovery lasts RECOVERY_TIME cycles and ends in U0. Section
+directly. Recovery lasts RECOVERY_TIME cycles, 0 acting as 1, and ends in U0. Section
 Leaving U1 and U2 gives the timing.
 
 U3 is entered only at the far side's request. A downstream link-state
