@@ -43,7 +43,15 @@ Result
    SIGNOFF OPEN u3a (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
 
 The mutants read 25 of 30 (control 19 of 20), with the survivors 2, 11,
-17, 27 and 28 of ``signoff/pending``. Every own check passed on
+17, 27 and 28 of ``signoff/pending``. With R34's rows committed
+(``ac0f892``), ``signoff run signoff/u3a.toml -D final=10_eco`` without
+``--record`` on R34's build ended as follows (07:15 to 07:43 UTC):
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF OPEN u3a (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
+ Every own check passed on
 ``10_eco``:
 
 .. code-block:: text
@@ -100,5 +108,6 @@ Not checked
 
 The setup margin at SS is 0.7 ps, on the encapsulator's path into
 transport send that was also the worst in R31. No run repeated the call
-from a clean checkout of the final commit; the later commits change
-documents and records only.
+from a clean checkout of a later commit; the later commits change the
+documents, the records and, in ``ffa80b1``, the hub model's code without
+its behaviour, which ``.ci/run`` ran.

@@ -89,7 +89,9 @@ scan shift, four-state, idle power, the model and SDC checks in both
 modes at every corner, and the spare check on the final layout). The one
 open item is the mutants, 25 of 30 against the bar of 26, listed in
 `signoff/pending` with the argument for each survivor; new tests caught
-none of them. Release 1.3 is therefore not signed off. The setup margin
+none of them. With R34's rows in `runs/signoff.csv`, sign-off without
+`--record` on R34's build at `ac0f892` passed 29 checks, the record 30 of
+30, with the mutants open. Release 1.3 is therefore not signed off. The setup margin
 at SS is 0.7 ps and the cells' idle share 14.8% against 15%.
 
 Release 1.2 (`4973f99`, run R31) is the last release that was signed
@@ -124,8 +126,8 @@ the flow through placement and the spare stage (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the spare stage's database,
 and the floorplan and spare checks (`make check-floorplan`, which runs
-`make check-spares`). `.ci/run` on a clean clone of `f739558` with an
-empty HOME returned 0 (`make ci` 869 s).
+`make check-spares`). `.ci/run` on clean clones with an empty HOME
+returned 0 on `f739558` (`make ci` 869 s) and `ac0f892` (802 s).
 
 `make signoff` builds the block to GDS (`make finish`: scan, spare cells,
 clock trees, global route with slew, setup and hold repair, detailed
