@@ -192,10 +192,11 @@ if {$workload <= 0} {
 }
 
 # breakdown
+set cell_count [expr {$modelled - [llength [dict get $groups macros]]}]
 set rows [list [format "%-24s %7s %12s %12s" group cells "workload mW" "idle mW"]]
 foreach group [concat [lsort [dict keys $groups]] {"cell leakage" "macro leakage" total}] {
   switch -- $group {
-    "cell leakage" {set cells [expr {$modelled - [llength [dict get $groups macros]]}]}
+    "cell leakage" {set cells $cell_count}
     "macro leakage" {set cells [llength [dict get $groups macros]]}
     total {set cells $modelled}
     default {set cells [llength [dict get $groups $group]]}
@@ -203,8 +204,7 @@ foreach group [concat [lsort [dict keys $groups]] {"cell leakage" "macro leakage
   lappend rows [format "%-24s %7d %12.3f %12.3f" $group $cells \
     [expr {[dict get $workload_groups $group] * 1e3}] [expr {[dict get $idle_groups $group] * 1e3}]]
 }
-lappend rows [format "%-24s %7d %12.3f %12.3f" "cells" [expr {$modelled - [llength [dict get $groups macros]]}] \
-  [expr {$workload * 1e3}] [expr {$idle * 1e3}]]
+lappend rows [format "%-24s %7d %12.3f %12.3f" "cells" $cell_count [expr {$workload * 1e3}] [expr {$idle * 1e3}]]
 
 # the specification's limit
 set limit 15.0
