@@ -469,10 +469,12 @@ this point.
        restart and three more after each realignment, nine in all, so a
        word is overwritten.
      - medium
-     - The specification allows one realignment in such a stream, two in
-       a stream that begins with the clocks running.
-     - Cycle model of the stage from the specification; not simulated
-       (Known limitations)
+     - The specification limits the words, not the realignments per
+       stream: three for each realignment and three for a stream that
+       begins in idle, less one for each CLK_TP cycle without a word,
+       down to none. A realignment may come only while this count is at
+       most three.
+     - None; the bench does not measure the count (Known limitations)
    * - T2
      - Judged on the cells alone, run R19's breakdown gives 1.881 against
        12.286 mW, 15.3% against the limit of 15%.
