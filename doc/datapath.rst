@@ -24,10 +24,9 @@ regard to packet boundaries. ``pb_en_next`` is already low in idle and in
 the gap of a realignment, so no load is lost. The stage held at most three
 of its eight words in unit-level simulation without a realignment. Each
 realignment, and a stream that begins while the adapter is idle, can
-leave up to three more, and each CLK_TP cycle without a word takes one
-off this count, down to none. A realignment may come only while the count
-is at most three (Specification, Divider synchronization). ``rx_busy``
-covers the port register, the stage and the lane register, because idle must not stop the
+leave up to three more, which limits when a realignment may come
+(Specification, Divider synchronization). ``rx_busy`` covers the port
+register, the stage and the lane register, because idle must not stop the
 gated branch while the lane register still holds a pair.
 
 For each class the count of credits issued is compared with a limit, the

@@ -469,11 +469,10 @@ this point.
        restart and three more after each realignment, nine in all, so a
        word is overwritten.
      - medium
-     - The specification limits the words, not the realignments per
-       stream: three for each realignment and three for a stream that
-       begins in idle, less one for each CLK_TP cycle without a word,
-       down to none. A realignment may come only while this count is at
-       most three.
+     - The specification limits the words that realignments and a
+       restart leave in the stage, less one for each CLK_TP cycle without
+       a word, not the realignments per stream (Specification, Divider
+       synchronization).
      - None; the bench does not measure the count (Known limitations)
    * - T2
      - Judged on the cells alone, run R19's breakdown gives 1.881 against

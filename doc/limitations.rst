@@ -105,12 +105,10 @@ does not follow a realignment.
 No run ends U1 or U2 with a code 5 or a CONTROL write with bit 3, so only
 the header rows of the exit timing table are checked. No run drops
 ``tp_rx_valid`` inside a packet, and nothing checks the limit on
-realignments: the elastic stage has no overflow flag, so a realignment
-that comes while the stage's word count (three for each realignment and
-three for a stream that begins in idle, less one for each CLK_TP cycle
-without a word) is above three overwrites words without a sign
-(Specification, Divider synchronization). The bench does not measure
-this count.
+realignments (Specification, Divider synchronization): the elastic stage
+has no overflow flag, so a realignment beyond it overwrites words without
+a sign. The bench does not measure the count of words that the limit
+bounds.
 
 The counters 24 and 25 cannot be predicted exactly across a Recovery in
 mid-stream, since the number of headers numbered ahead of the port is

@@ -322,12 +322,11 @@ lasts 5. No cycle of either divided clock is shortened.
 A realignment leaves up to three more words in the eight-word elastic
 stage of transport receive, and a stream that begins while the adapter is
 idle leaves up to three while the clocks restart. They leave one in each
-CLK_TP cycle in which the router sends no word. Count three words for each
-realignment, and three for a stream that begins while the adapter is
-idle, less one for each CLK_TP cycle in which the router sends no word,
-down to none. A realignment may come only while this count is at most
-three. The hub's divide-by-4 runs from the same CLK_TP, so its phase
-changes only when it restarts.
+CLK_TP cycle in which the router sends no word. So count three words for
+each realignment, and three for a stream that begins while the adapter is
+idle, less one for each such cycle, down to none. A realignment may come
+only while this count is at most three. The hub's divide-by-4 runs from
+the same CLK_TP, so its phase changes only when it restarts.
 
 The clock unit keeps a flag that a ``div_sync`` has been taken. Any pulse
 sets it, and it is cleared only while all three reset synchronizers
