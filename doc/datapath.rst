@@ -23,7 +23,7 @@ or one word in lane 0 when only one is held. Words are paired without
 regard to packet boundaries. ``pb_en_next`` is already low in idle and in
 the gap of a realignment, so no load is lost. The stage held at most three
 of its eight words in unit-level simulation without a realignment. Each
-realignment, and a stream that begins while the adapter is idle, can
+realignment, and a stream that begins in U2 with CONTROL bit 4 set, can
 leave up to three more, which limits when a realignment may come
 (Specification, Divider synchronization). ``rx_busy`` covers the port
 register, the stage and the lane register, because idle must not stop the

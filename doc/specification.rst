@@ -320,13 +320,18 @@ CLK_LL edge of the new phase is ``H + 8``, so one CLK_LL cycle lasts 7 or
 lasts 5. No cycle of either divided clock is shortened.
 
 A realignment leaves up to three more words in the eight-word elastic
-stage of transport receive, and a stream that begins while the adapter is
-idle leaves up to three while the clocks restart. They leave one in each
-CLK_TP cycle in which the router sends no word. So count three words for
-each realignment, and three for a stream that begins while the adapter is
-idle, less one for each such cycle, down to none. A realignment may come
-only while this count is at most three. The hub's divide-by-4 runs from
-the same CLK_TP, so its phase changes only when it restarts.
+stage of transport receive. The gates can close a few cycles after the
+entry into U2 with CONTROL bit 4 set, before the adapter counts as idle
+for the exit timing (Interface, Leaving U1 and U2), so a stream that
+begins in U2 with CONTROL bit 4 set leaves up to three while the clocks
+restart; a stream begins in U2 when ``sb_link_state`` shows U2 in the
+cycle in which its first word is on ``tp_rx``. The stage gives back one
+word in each CLK_TP cycle in which the router sends no word. So count
+three words for each realignment, and three for a stream that begins in U2
+with CONTROL bit 4 set, less one for each such cycle, down to none. A
+realignment may come only while this count is at most three. The hub's
+divide-by-4 runs from the same CLK_TP, so its phase changes only when it
+restarts.
 
 The clock unit keeps a flag that a ``div_sync`` has been taken. Any pulse
 sets it, and it is cleared only while all three reset synchronizers
