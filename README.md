@@ -127,7 +127,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the spare stage's database,
 and the floorplan and spare checks (`make check-floorplan`, which runs
 `make check-spares`). `.ci/run` on clean clones with an empty HOME
-returned 0 on `f739558` (`make ci` 869 s), `ac0f892` (802 s), `8c9b959` (745 s), `b3e309e` (710 s) and `c7e329a` (856 s).
+returned 0 on `f739558` (`make ci` 869 s), `ac0f892` (802 s), `8c9b959` (745 s), `b3e309e` (710 s), `c7e329a` (856 s) and `91659a1` (799 s).
 
 `make signoff` builds the block to GDS (`make finish`: scan, spare cells,
 clock trees, global route with slew, setup and hold repair, detailed
